@@ -1,0 +1,204 @@
+=========================
+Sorachi-ECC design review
+=========================
+
+The plan was reviewed by working concrete cases through it, and each row
+below is a fault that a case showed, with the change that the specification
+now carries and the run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - With every pair of a cached set flagged and two decoders, each decoder
+       sent its entry read only when it took a pair. The round trip plus 16
+       codewords gave one corrected pair per 13 cycles instead of 8.
+     - serious
+     - The entry read leaves when the pair is flagged. A decoder takes only
+       a pair whose entry has arrived and starts the next one in the
+       following cycle.
+     - ``+test=workload`` (``corrected_pair_cycles`` x ``decoders`` at most
+       16)
+   * - DR-2
+     - Flow control acted after the DRAM command. A refused descriptor left
+       DFI data with no return entry in an error storm, and a write refused
+       for a full symbol queue was already on its way to DRAM.
+     - serious
+     - Writes use four credits returned by the acknowledgement, so
+       ``host_req_ready`` is low only in reset. A flagged pair leaves its
+       return entry for the correction queue, or is answered retry.
+     - ``+test=error_storm``, ``+test=sched_stall`` (no pair lost, every tag
+       answered, retries counted)
+   * - DR-3
+     - Clean pairs, corrected pairs and write acknowledgements shared one
+       response channel. A corrected pair or an acknowledgement pushed later
+       clean pairs to latency 9 and overflowed the return buffer.
+     - serious
+     - Clean, deferred and retry responses keep their slot. Corrected and
+       uncorrectable pairs use free cycles and wait for ready.
+       Acknowledgements have their own sideband.
+     - latency assertion in every bench run
+   * - DR-4
+     - A later write of pair X queued its entry before the entry read of an
+       earlier read of X that waited for a decoder. The correction got the
+       new symbols and a correctable pair came back uncorrectable or
+       miscorrected.
+     - serious
+     - An interface rule forbids a write to a pair until every earlier read
+       of it has its final response.
+     - bench assertion on the rule, message-level model (``make model``)
+   * - DR-5
+     - With ECC pages in their own subchannel, a failed device flagged the
+       page pair that a correction miss was fetching, which then waited
+       behind itself. A page writeback made a new dirty entry and a flush
+       never ended.
+     - serious
+     - Bank n's pages live in subchannel n XOR 1 and use their own request
+       kinds. A page write queues no entry, a page read is never corrected,
+       and a flagged one returns an error that makes the correction
+       uncorrectable.
+     - ``+test=page_error``, message-level model
+   * - DR-6
+     - After a ``clk_dfi`` reset alone, old descriptors bound to new data and
+       the bank kept answering requests from before the reset, so every
+       later read and correction used the previous one's data.
+     - serious
+     - ``cs_reset`` makes the bank drop what it owes. The partition holds
+       ready low and drops DFI data for 16 cycles. The controller resets its
+       credits and rewrites unacknowledged writes.
+     - ``+test=reset_dfi`` (mid-traffic, request in the first cycle after)
+   * - DR-7
+     - After a ``clk_par`` reset alone, tags held junk (false hits, junk
+       writebacks), acknowledgements went out of step, a late fetch answer
+       filled the wrong line, scan shift could write the macros, and the
+       first access after power-on read random tags.
+     - serious
+     - Each bank clears its tags after the reset and at power-on with ready
+       low. Lost dirty entries set a sticky bit. Partitions resend in order.
+       The scheduler resets with ``rst_par_n``. The wrappers hold ``ce_in``
+       low in scan mode.
+     - ``+test=reset_par``, four-state run, scan shift simulation
+   * - DR-8
+     - A flush step read a dirty tag, a write stored new symbols, and the
+       flush then wrote the tag clean, so the new symbols were never written
+       back. A fill between the two steps took the flushed address.
+     - serious
+     - A flush step is one read-modify-write in the bank's in-order stream,
+       and fills enter the same stream.
+     - cycle-level model, ``+test=flush_traffic``
+   * - DR-9
+     - The divider and its buffer delay ``clk_par`` by about 105 ps at SS,
+       so trees balanced from their own roots miss the 100 ps ratio skew, and
+       matching it on ``clk_dfi`` breaks the 600 ps cap.
+     - serious
+     - Every divided-clock branch is shorter than the ``clk_dfi`` branch
+       beside it by the divider's delay.
+     - flat ratio-skew and insertion script on the routed database
+   * - DR-10
+     - A write stream that misses evicts 8 GB/s per partition, while the
+       scheduler port carries 8 GB/s for all eight banks.
+     - serious
+     - None to the port. The writebacks go to DRAM through another
+       subchannel that could not absorb them either. The rate is stated
+       with entries hitting, and miss streams are throttled by credits.
+     - ``+test=workload`` (``subchannel_gbps`` at least 32,
+       ``miss_subchannel_gbps`` reported)
+   * - DR-11
+     - A correction miss holds its bank for at least six ``clk_par`` cycles
+       plus the scheduler's latency, so an uncached set cannot reach
+       16 / ``DECODERS``.
+     - serious
+     - None. The blocking in-order bank keeps the ordering rules simple. The
+       interval is stated for cached entries and the miss case is measured.
+     - ``+test=workload`` (``miss_corrected_pair_cycles`` reported)
+   * - DR-12
+     - A skipped descriptor shifted every later read to the wrong tag, each
+       returned as clean.
+     - minor
+     - Descriptors bind to DFI data by their age. Unbound data is dropped
+       and an expired descriptor is answered uncorrectable, both counted.
+       SR-1 narrows the window.
+     - ``+test=misuse``
+   * - DR-13
+     - An out-of-phase ``dfi_sync`` gave ``clk_reg`` one 3 ns cycle, and the
+       dividers stayed unknown until the first pulse.
+     - minor
+     - A pulse only stretches a phase. The first pulse comes before any
+       reset is released.
+     - ``+test=sync_phase`` with an assertion on the shortest phases
+   * - DR-14
+     - Counters on ``clk_reg`` missed one-cycle ``clk_dfi`` events.
+     - minor
+     - Counters sit in the partitions on ``clk_dfi`` and saturate. The
+       register block reads them.
+     - ``+test=error_storm`` (counter values checked)
+   * - DR-15
+     - The top's estimate left out about five hold buffers on each of about
+       2,400 SRAM inputs.
+     - minor
+     - The estimate is corrected. SRAM clocks hang early on the register
+       tree. The center column is sized from the first top placement.
+     - top placement run (instance count and utilization in ``runs/``)
+   * - DR-16
+     - Tag macros beside their data macros took 191.5 um of the 190 um
+       center.
+     - minor
+     - Each tag macro sits above or below its data macro with the pin edges
+       aligned.
+     - floorplan check in CI
+   * - SR-1
+     - After a ``clk_dfi`` reset, a read held across the reset was accepted
+       first and the next read's data arrived within its window, so every
+       later pair was returned clean under the previous read's tag.
+     - serious
+     - One configured lead (CONTROL.read_lead). Data binds only to a
+       descriptor of exactly that age, and an older one expires at once.
+     - ``+test=reset_dfi``, ``+test=misuse``
+   * - SR-2
+     - With bank n held by a fetch, a write of X waited in the symbol queue
+       while a flagged read of X sent its entry read on a separate path. The
+       read could overtake the write and decode with stale page symbols.
+     - serious
+     - Write entries and entry reads share one in-order queue in the
+       partition.
+     - ``+test=sched_stall`` (write then read of one pair with a failed
+       device while a fetch stalls), message-level model
+   * - SR-3
+     - Asynchronously asserted resets reached flops at different edges. A
+       bundle beat could leave half cleared while the bank, not in reset,
+       captured it and overwrote another pair's symbols.
+     - serious
+     - Two more flops without reset follow each synchronizer, so assertion
+       is synchronous and timed.
+     - timing of every mode, ``+test=reset_dfi``, ``+test=reset_par``,
+       ``+test=reset_reg``
+   * - SR-4
+     - ECC-page writes had no defined credit or acknowledgement. Every
+       reading either hung the credits, gave a fifth credit, or left a write
+       cut by reset unnoticed.
+     - serious
+     - A page write spends no credit and is acknowledged by tag in its last
+       DFI cycle.
+     - ``+test=page_error``, ``+test=reset_dfi``
+   * - SR-5
+     - A ``clk_par`` reset lost an entry read held in the bank. Its pair
+       stayed in the correction queue for ever, and three such pairs turned
+       every later flagged read into retry.
+     - serious
+     - Entry reads stay queued until answered and are resent with the write
+       entries, in order, after a ``clk_par`` reset.
+     - ``+test=reset_par`` (entry read caught behind a fetch)
+   * - SR-6
+     - With two decoders a slot is held about 33 cycles or more, so
+       ``DECODERS`` + 1 slots gave one pair per 11 cycles instead of 8.
+     - serious
+     - The depth is ceil(SLOT_CYCLES x ``DECODERS`` / 16), five for two
+       decoders, and the partition's size estimate is redone with it.
+     - ``+test=workload``, ``+test=error_storm``
