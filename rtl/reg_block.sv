@@ -1,0 +1,158 @@
+// Register block
+
+module reg_block (
+  input  logic             clk_reg,
+  input  logic             reset,
+  input  logic             clk_par,
+  input  logic             reset_par,
+  input  logic             reg_req,
+  input  logic             reg_write,
+  input  logic [9:0]       reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+  output logic [3:0]       cfg_read_lead,
+  output logic             cfg_stat_clear,
+  input  logic [7:0][15:0] stat_corrected,
+  input  logic [7:0][15:0] stat_uncorrectable,
+  input  logic [7:0][15:0] stat_retry,
+  input  logic [7:0][15:0] stat_protocol_error,
+  input  logic [7:0][15:0] stat_failed_device,
+  input  logic [7:0][2:0]  stat_last_device,
+  input  logic [7:0]       stat_protocol_sticky,
+  output logic             flush_start,
+  input  logic [7:0]       bank_flush_busy,
+  input  logic [7:0]       bank_dirty_present,
+  input  logic [7:0]       bank_writeback_pending
+);
+
+  localparam logic [9:0]  ADDRESS_ID = 10'h000;
+  localparam logic [9:0]  ADDRESS_CONTROL = 10'h001;
+  localparam logic [9:0]  ADDRESS_STATUS = 10'h002;
+  localparam logic [9:0]  ADDRESS_STAT_CLEAR = 10'h003;
+  localparam logic [3:0]  COUNTER_PAGE = 4'b0100;
+  localparam logic [31:0] ID_VALUE = 32'h50EC_0001;
+  localparam logic [3:0]  READ_LEAD_RESET = 4'd6;
+  localparam logic [3:0]  READ_LEAD_MAX = 4'd12;
+
+  logic        access;
+  logic        write_control;
+  logic        write_status;
+  logic        write_stat_clear;
+  logic [3:0]  lead_written;
+  logic        flush_active;
+  logic        dirty_lost;
+  logic [2:0]  partition;
+  logic [31:0] counter_value;
+  logic [31:0] read_value;
+  logic        dirty_held;
+  logic        dirty_previous;
+  logic        par_reset_previous;
+  logic [1:0]  dirty_lost_event;
+
+  // Accept a held request once
+  assign access = reg_req & ~reg_ack;
+
+  // Decode writes
+  assign write_control = access & reg_write & (reg_addr == ADDRESS_CONTROL);
+  assign write_status = access & reg_write & (reg_addr == ADDRESS_STATUS);
+  assign write_stat_clear = access & reg_write & (reg_addr == ADDRESS_STAT_CLEAR);
+
+  // Clamp the read lead to 1..12
+  always_comb begin
+    if (reg_wdata[3:0] == 4'd0) begin
+      lead_written = 4'd1;
+    end else if (reg_wdata[3:0] > READ_LEAD_MAX) begin
+      lead_written = READ_LEAD_MAX;
+    end else begin
+      lead_written = reg_wdata[3:0];
+    end
+  end
+
+  // Update control and pulses
+  always_ff @(posedge clk_reg) begin
+    if (reset) begin
+      cfg_read_lead <= READ_LEAD_RESET;
+      flush_start <= 1'b0;
+      cfg_stat_clear <= 1'b0;
+    end else begin
+      if (write_control) begin
+        cfg_read_lead <= lead_written;
+      end
+      flush_start <= write_control & reg_wdata[8];
+      cfg_stat_clear <= write_stat_clear & reg_wdata[0];
+    end
+  end
+
+  // Catch a clk_par reset that starts while dirty entries are held
+  // These flops have no reset, because they must see the clk_par reset begin.
+  // The dirty flags clear at the first edge of that reset, so their values
+  // from the cycle before and the cycle of its start are used.
+  assign dirty_held = (|bank_dirty_present) | (|bank_writeback_pending);
+
+  always_ff @(posedge clk_par) begin
+    par_reset_previous <= reset_par;
+    dirty_previous <= dirty_held;
+    dirty_lost_event[0] <= reset_par & ~par_reset_previous & (dirty_previous | dirty_held);
+    dirty_lost_event[1] <= dirty_lost_event[0];
+  end
+
+  // Hold dirty_lost until it is written with 1
+  // The event lasts two clk_par cycles, so exactly one clk_reg edge sees it.
+  always_ff @(posedge clk_reg) begin
+    if (reset) begin
+      dirty_lost <= 1'b0;
+    end else if (|dirty_lost_event) begin
+      dirty_lost <= 1'b1;
+    end else if (write_status & reg_wdata[0]) begin
+      dirty_lost <= 1'b0;
+    end
+  end
+
+  // Select a counter
+  assign partition = reg_addr[5:3];
+
+  always_comb begin
+    case (reg_addr[2:0])
+      3'd0:    counter_value = {16'd0, stat_corrected[partition]};
+      3'd1:    counter_value = {16'd0, stat_uncorrectable[partition]};
+      3'd2:    counter_value = {16'd0, stat_retry[partition]};
+      3'd3:    counter_value = {16'd0, stat_protocol_error[partition]};
+      3'd4:    counter_value = {16'd0, stat_failed_device[partition]};
+      3'd5:    counter_value = {29'd0, stat_last_device[partition]};
+      default: counter_value = 32'd0;
+    endcase
+  end
+
+  // Select read data
+  assign flush_active = flush_start | (|bank_flush_busy);
+
+  always_comb begin
+    read_value = 32'd0;
+    if (reg_addr == ADDRESS_ID) begin
+      read_value = ID_VALUE;
+    end else if (reg_addr == ADDRESS_CONTROL) begin
+      read_value = {23'd0, flush_active, 4'd0, cfg_read_lead};
+    end else if (reg_addr == ADDRESS_STATUS) begin
+      read_value = {16'd0, stat_protocol_sticky, 7'd0, dirty_lost};
+    end else if (reg_addr[9:6] == COUNTER_PAGE) begin
+      read_value = counter_value;
+    end
+  end
+
+  // Acknowledge with read data, zero for writes
+  always_ff @(posedge clk_reg) begin
+    if (reset) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_ack <= access;
+      if (access & ~reg_write) begin
+        reg_rdata <= read_value;
+      end else begin
+        reg_rdata <= 32'd0;
+      end
+    end
+  end
+
+endmodule

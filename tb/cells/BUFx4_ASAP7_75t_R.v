@@ -1,0 +1,9 @@
+// Buffer cell model
+
+module BUFx4_ASAP7_75t_R (Y, A);
+  output Y;
+  input  A;
+
+  assign Y = A;
+
+endmodule
