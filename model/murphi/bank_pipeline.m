@@ -3,6 +3,10 @@
 const
   FAULT : 0;
 
+  -- One index, two requests in the partition and a one-entry writeback buffer.
+  -- The fetcher, writeback engine and scheduler answer after any delay. Left
+  -- out: the clk_par reset and tag clear (see the message model), and the
+  -- 16-cycle hold, cut to the three cycles that the bank needs.
   QUEUE_DEPTH : 2;
   WB_DEPTH : 1;
   HOLD : 3;

@@ -3,6 +3,10 @@
 const
   FAULT : 0;
 
+  -- Two write credits and one read slot, against four and five in the
+  -- partition, already let writes and reads of two pairs collide. Left out:
+  -- the other banks, the flush walk beyond the one shared index, and the skew
+  -- between the clk_par reset synchronizers, which the tag clear outlasts.
   CREDITS : 2;
   READ_SLOTS : 1;
   QUEUE_DEPTH : 3;
