@@ -5,11 +5,9 @@ module clock_gen (
   input  logic scan_clk,
   input  logic scan_mode,
   input  logic dfi_sync,
-  input  logic reset_dfi,
   output logic clk_dfi_tree,
   output logic clk_par,
-  output logic clk_reg,
-  output logic par_phase
+  output logic clk_reg
 );
 
   logic       divider_par;
@@ -66,15 +64,6 @@ module clock_gen (
     divider_par       <= divider_par_next;
     divider_reg       <= divider_reg_next;
     divider_reference <= divider_reference_next;
-  end
-
-  // Mark the clk_dfi cycles that start with a clk_par rising edge
-  always_ff @(posedge clk_dfi_tree) begin
-    if (reset_dfi) begin
-      par_phase <= 1'b0;
-    end else begin
-      par_phase <= divider_par_next;
-    end
   end
 
   // Drive the divided clocks from named buffers
