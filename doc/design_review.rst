@@ -32,9 +32,10 @@ now carries and the run that covers it. Bench runs are named by their
        for a full symbol queue was already on its way to DRAM.
      - serious
      - Writes use four credits returned by the acknowledgement, so
-       ``host_req_ready`` is low only in reset. A flagged pair leaves its
-       return entry for the correction queue, or is answered retry.
-     - ``+test=error_storm``, ``+test=sched_stall`` (no pair lost, every tag
+       ``host_req_ready`` is low only in reset. A flagged pair goes from the
+       read path's delay line to the correction queue, or is answered
+       retry.
+     - ``+test=storm``, ``+test=fetch_stall`` (no pair lost, every tag
        answered, retries counted)
    * - DR-3
      - Clean pairs, corrected pairs and write acknowledgements shared one
@@ -53,7 +54,7 @@ now carries and the run that covers it. Bench runs are named by their
      - serious
      - An interface rule forbids a write to a pair until every earlier read
        of it has its final response.
-     - bench assertion on the rule, message-level model (``make model``)
+     - bench assertion on the rule, message-level model (M1)
    * - DR-5
      - With ECC pages in their own subchannel, a failed device flagged the
        page pair that a correction miss was fetching, which then waited
@@ -64,7 +65,7 @@ now carries and the run that covers it. Bench runs are named by their
        kinds. A page write queues no entry, a page read is never corrected,
        and a flagged one returns an error that makes the correction
        uncorrectable.
-     - ``+test=page_error``, message-level model
+     - ``+test=page_flag``, message-level model (M6)
    * - DR-6
      - After a ``clk_dfi`` reset alone, old descriptors bound to new data and
        the bank kept answering requests from before the reset, so every
@@ -73,7 +74,7 @@ now carries and the run that covers it. Bench runs are named by their
      - ``cs_reset`` makes the bank drop what it owes. The partition holds
        ready low and drops DFI data for 16 cycles. The controller resets its
        credits and rewrites unacknowledged writes.
-     - ``+test=reset_dfi`` (mid-traffic, request in the first cycle after)
+     - ``+test=rst_dfi`` (mid-traffic, request in the first cycle after)
    * - DR-7
      - After a ``clk_par`` reset alone, tags held junk (false hits, junk
        writebacks), acknowledgements went out of step, a late fetch answer
@@ -84,7 +85,8 @@ now carries and the run that covers it. Bench runs are named by their
        low. Lost dirty entries set a sticky bit. Partitions resend in order.
        The scheduler resets with ``rst_par_n``. The wrappers hold ``ce_in``
        low in scan mode.
-     - ``+test=reset_par``, four-state run, scan shift simulation
+     - ``+test=rst_par``, four-state run, scan shift simulation,
+       message-level model (M7)
    * - DR-8
      - A flush step read a dirty tag, a write stored new symbols, and the
        flush then wrote the tag clean, so the new symbols were never written
@@ -92,7 +94,7 @@ now carries and the run that covers it. Bench runs are named by their
      - serious
      - A flush step is one read-modify-write in the bank's in-order stream,
        and fills enter the same stream.
-     - cycle-level model, ``+test=flush_traffic``
+     - cycle-level model (P1), ``+test=flush``
    * - DR-9
      - The divider and its buffer delay ``clk_par`` by about 105 ps at SS,
        so trees balanced from their own roots miss the 100 ps ratio skew, and
@@ -132,13 +134,13 @@ now carries and the run that covers it. Bench runs are named by their
      - minor
      - A pulse only stretches a phase. The first pulse comes before any
        reset is released.
-     - ``+test=sync_phase`` with an assertion on the shortest phases
+     - ``+test=sync`` with an assertion on the shortest phases
    * - DR-14
      - Counters on ``clk_reg`` missed one-cycle ``clk_dfi`` events.
      - minor
      - Counters sit in the partitions on ``clk_dfi`` and saturate. The
        register block reads them.
-     - ``+test=error_storm`` (counter values checked)
+     - ``+test=storm`` (counter values checked)
    * - DR-15
      - The top's estimate left out about five hold buffers on each of about
        2,400 SRAM inputs.
@@ -159,8 +161,9 @@ now carries and the run that covers it. Bench runs are named by their
        later pair was returned clean under the previous read's tag.
      - serious
      - One configured lead (CONTROL.read_lead). Data binds only to a
-       descriptor of exactly that age, and an older one expires at once.
-     - ``+test=reset_dfi``, ``+test=misuse``
+       descriptor of exactly that age, and one that reaches the age without
+       a pair expires.
+     - ``+test=rst_dfi``, ``+test=misuse``
    * - SR-2
      - With bank n held by a fetch, a write of X waited in the symbol queue
        while a flagged read of X sent its entry read on a separate path. The
@@ -168,8 +171,8 @@ now carries and the run that covers it. Bench runs are named by their
      - serious
      - Write entries and entry reads share one in-order queue in the
        partition.
-     - ``+test=sched_stall`` (write then read of one pair with a failed
-       device while a fetch stalls), message-level model
+     - ``+test=fetch_stall`` (write then read of one pair with a failed
+       device while a fetch stalls), message-level model (M8)
    * - SR-3
      - Asynchronously asserted resets reached flops at different edges. A
        bundle beat could leave half cleared while the bank, not in reset,
@@ -177,8 +180,8 @@ now carries and the run that covers it. Bench runs are named by their
      - serious
      - Two more flops without reset follow each synchronizer, so assertion
        is synchronous and timed.
-     - timing of every mode, ``+test=reset_dfi``, ``+test=reset_par``,
-       ``+test=reset_reg``
+     - timing of every mode, ``+test=rst_dfi``, ``+test=rst_par``,
+       ``+test=rst_reg``
    * - SR-4
      - ECC-page writes had no defined credit or acknowledgement. Every
        reading either hung the credits, gave a fifth credit, or left a write
@@ -186,7 +189,7 @@ now carries and the run that covers it. Bench runs are named by their
      - serious
      - A page write spends no credit and is acknowledged by tag in its last
        DFI cycle.
-     - ``+test=page_error``, ``+test=reset_dfi``
+     - ``+test=page_flag``, ``+test=rst_dfi``
    * - SR-5
      - A ``clk_par`` reset lost an entry read held in the bank. Its pair
        stayed in the correction queue for ever, and three such pairs turned
@@ -194,11 +197,101 @@ now carries and the run that covers it. Bench runs are named by their
      - serious
      - Entry reads stay queued until answered and are resent with the write
        entries, in order, after a ``clk_par`` reset.
-     - ``+test=reset_par`` (entry read caught behind a fetch)
+     - ``+test=rst_par`` (entry read caught behind a fetch), message-level
+       model (M4)
    * - SR-6
      - With two decoders a slot is held about 33 cycles or more, so
        ``DECODERS`` + 1 slots gave one pair per 11 cycles instead of 8.
      - serious
-     - The depth is ceil(SLOT_CYCLES x ``DECODERS`` / 16), five for two
-       decoders, and the partition's size estimate is redone with it.
-     - ``+test=workload``, ``+test=error_storm``
+     - The depth is ceil(SLOT_CYCLES x ``DECODERS`` / 16), with
+       SLOT_CYCLES measured (IR-3), and the partition's size is redone with
+       it (IR-2).
+     - ``+test=workload``, ``+test=storm``
+
+Found while implementing
+========================
+
+Writing and running the RTL showed the faults below. They are reviewed in the
+same way, and the specification and the interface carry each change. The
+model cases M1 to M9 and P1 to P7 are listed in the specification, section
+Model checking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - IR-1
+     - The plan sent ``par_phase``, a ``clk_dfi`` register in
+       ``clock_gen``, to every partition, which registered it twice more.
+       A ``dfi_sync`` pulse that stretches ``clk_par`` moves its edges at
+       once, while the copies still carry the old pattern, so for a few
+       cycles they marked the wrong cycles. In the out-of-phase sync run the
+       symbol port took one bank acknowledgement twice.
+     - serious
+     - ``par_phase`` is removed from ``clock_gen`` and the partition. The
+       symbol port finds ``clk_par`` edges itself by comparing a
+       ``clk_par`` toggle register with its ``clk_dfi`` sample, a timed
+       1 ns path.
+     - ``+test=sync`` (pulses out of phase under traffic)
+   * - IR-2
+     - The plan's partition of about 32,000 instances (26,000 with three
+       slots) left out the correction-queue slots that the measured
+       occupancy needs and the inverters that ASAP7's flops bring, which
+       have only an inverted output. Synthesis gave 38,110 cells with one
+       decoder and 58,153 with two, so the planned outline of 110 x 140 um
+       was wrong either way.
+     - serious
+     - ``DECODERS`` = 1. The size is corrected to about 38,000 instances
+       and the outline is derived from the measured cell area
+       (103.52 x 135.00 um at 52 %).
+     - synthesis for each ``DECODERS`` setting, floorplan check
+       (utilization)
+   * - IR-3
+     - A slot is held 43 to 46 cycles, not the 40 estimated, so five slots
+       would give two decoders one pair per 9.2 cycles instead of 8.
+     - minor
+     - SLOT_CYCLES = 46 in the RTL, three slots for one decoder and six for
+       two.
+     - ``+test=workload`` (``corrected_pair_cycles``), the decoder's unit
+       bench (15.97 cycles with one decoder)
+   * - IR-4
+     - The plan expired a descriptor older than the lead at once, which
+       covered a lowered lead. The read path binds and expires a descriptor
+       only at the lead's own stage, so one in flight when the lead is
+       lowered is never answered, and one in flight when it is raised binds
+       to a later pair.
+     - serious
+     - The lead may change only while no descriptor is in flight, an
+       interface rule.
+     - ``+test=review`` (each lead set while idle)
+   * - IR-5
+     - A bound pair whose run of valid cycles ended in mid-pair was dropped,
+       and its descriptor was never answered.
+     - serious
+     - The pair is answered like an expired descriptor, four zero beats
+       with status uncorrectable, and counts one protocol error.
+     - ``+test=misuse`` (short run)
+   * - IR-6
+     - Expired descriptors are answered out of slot, paced by
+       ``host_rsp_ready``, and a storm of misuse can expire one per cycle.
+     - minor
+     - None beyond a queue of four answers per partition. A fifth answer
+       is lost but still counted as a protocol error. Correct use expires
+       no descriptor.
+     - ``+test=misuse`` for single expiries. The loss of a fifth answer is
+       not exercised.
+   * - IR-7
+     - A data write's entry is queued at w+2 and the bank acknowledges with
+       its write, so the acknowledgement comes in w+14 or w+15 and a credit
+       returns 17 or 18 cycles after it was spent. Four credits need 16 for
+       one write every four cycles, so a stream of data writes alone with
+       hitting entries reaches about 28 GB/s.
+     - serious
+     - None yet. The loop must lose two cycles. Mixed traffic holds the
+       line-pair rate because reads spend no credit.
+     - ``+test=workload`` mixes reads and writes and does not show it

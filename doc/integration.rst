@@ -58,10 +58,11 @@ trees are balanced from that pin, so the chip only has to deliver it with
 the DFI budgets in mind.
 
 The PHY's ``dfi_sync`` aligns the dividers. Send the first pulse before you
-release any reset, because the dividers have no reset. After release, send
-pulses only at the aligned phase. The scheduler and the register fabric run
-clocks of 500 MHz and 250 MHz whose rising edges fall on the same
-``clk_dfi`` edges, aligned by the same pulse.
+release any reset, because the dividers have no reset. Later pulses may come
+at any phase, also under traffic, because a pulse only stretches a clock
+phase and the partitions find the ``clk_par`` edges themselves. The scheduler
+and the register fabric run clocks of 500 MHz and 250 MHz whose rising edges
+fall on the same ``clk_dfi`` edges, aligned by the same pulse.
 
 In scan shift, set ``scan_mode`` and ``scan_en`` to 1 and run ``scan_clk``.
 The SRAMs are not written in that mode. The flops hold arbitrary values
@@ -102,15 +103,17 @@ Controller obligations
 #. After a ``clk_dfi`` reset, set the credits back to four, issue again every
    read without a final response, and rewrite every write of either kind
    that was not acknowledged, because its DRAM data or its entry may be
-   lost. Data that you ordered before the reset and that arrives after the
-   hold is dropped and counted as a protocol error.
+   lost. Read such a pair only after its rewrite. Data that you ordered
+   before the reset and that arrives after the hold is dropped and counted
+   as a protocol error.
 #. After a ``clk_par`` reset, read STATUS. If dirty_lost is set, the ECC
    pages in DRAM miss entries that were acknowledged but not yet written
    back. Rewrite the pairs written since the last completed flush, then
    clear the bit.
-#. Before a planned ``clk_par`` reset or power-down, write CONTROL.flush,
-   wait until it reads 0 and then until the scheduler has taken the last
-   writeback.
+#. Before a planned ``clk_par`` reset or power-down, stop writes, write
+   CONTROL.flush and wait until it reads 0. Every dirty entry has then been
+   taken on ``sched_req``, and the scheduler must still write it to its
+   page.
 
 Scheduler obligations
 =====================
@@ -130,7 +133,8 @@ Scheduler obligations
 #. Serve a fetch that was issued after a writeback of its page pair only
    after that writeback's page write, so that the fetch sees it.
 #. Reset with ``rst_par_n``. Drop every fetch from before the reset and
-   answer none of them afterwards.
+   answer none of them afterwards, because the block cannot tell such an
+   answer from one to a new fetch of the same bank.
 
 These page reads and writes need no entry, no credit and no correction, so
 they never wait on the bank that asked for them.

@@ -151,11 +151,16 @@ ends, and 1 at every other time. There is no back-pressure in operation.
    3     ECC-page write  4          none    ``host<n>_wack_*`` in its last DFI cycle
    ====  ==============  =========  ======  ==========================================
 
-The data of a read descriptor is ignored. The four transfers of a write carry the same kind, tag and address, with host
-beats 0 to 3 on the data. A write whose transfers are not in four
-consecutive cycles is dropped. The transfer that breaks it is taken as the
-start of a new request. Read descriptors are at least four cycles apart in
-correct use, because their pairs are.
+The data of a read descriptor is ignored. The four transfers of a write
+carry the same kind, tag and address, with host beats 0 to 3 on the data, in
+four consecutive cycles. A cycle after the first transfer that does not carry
+the next one breaks the write: a cycle without a transfer, a read descriptor,
+or a write transfer of another kind, tag or address. The broken write is
+dropped and counts one protocol error. A breaking write transfer opens a new
+write, and a breaking read descriptor is taken as usual. The remaining
+transfers of a broken write therefore open a write of their own, which
+breaks again unless it reaches four transfers. Read descriptors are at least
+four cycles apart in correct use, because their pairs are.
 
 Write credits
 -------------
@@ -175,9 +180,9 @@ the ECC device filled in. Back-to-back writes give a continuous DFI write
 stream. You issue the DRAM write command so that the PHY expects its data at
 w+2.
 
-A data write's ECC-page entry reaches the bank from cycle w+1 on, and its
-acknowledgement follows the bank's write. The acknowledgement of an
-ECC-page write is in cycle w+5.
+A data write's ECC-page entry is queued toward the bank in cycle w+2, and its
+acknowledgement follows the bank's write, in cycle w+14 or w+15 at the
+earliest. The acknowledgement of an ECC-page write is in cycle w+5.
 
 ``host<n>_wack_valid`` carries one acknowledgement per cycle. When two meet,
 one waits in a small queue and their order is free.
@@ -194,10 +199,17 @@ cycle a+L. A pair is four consecutive cycles with ``dfi<n>_rddata_valid``,
 and a run of valid cycles is cut into pairs from its first cycle.
 
 A descriptor whose age reaches L without a pair starting in that cycle has
-expired. A descriptor already older than L (after L is lowered) expires at
-once. A pair that starts with no descriptor of age exactly L, and a run that
-ends in mid-pair, are dropped. During the 16-cycle hold after a ``clk_dfi``
-reset all DFI read data is dropped.
+expired. A pair that starts with no descriptor of age exactly L is dropped.
+A bound pair whose run of valid cycles ends before its fourth cycle is
+answered like an expired descriptor. An unbound partial pair is dropped.
+During the 16-cycle hold after a ``clk_dfi`` reset all DFI read data is
+dropped.
+
+Change read_lead only while no descriptor is in flight. No read may be
+transferred in the 13 cycles before ``reg_ack`` of the CONTROL write rises,
+and reads from the cycle in which it rises bind at the new lead. A descriptor
+in flight across a change can stay unanswered or bind to a later pair. A
+write of 0 to read_lead sets 1, and a write above 12 sets 12.
 
 Responses
 ---------
@@ -215,13 +227,21 @@ r+2 and sends the in-slot response.
    flagged data read, queue full          in    1      r+2          retry          0
    flagged ECC-page read                  in    4      r+2 to r+5   uncorrectable  as read
    deferred pair, all codewords decoded   out   4      free cycles  corrected      corrected
-   deferred pair, otherwise               out   4      free cycles  uncorrectable  as read
-   expired descriptor                     out   4      free cycles  uncorrectable  0
+   deferred pair, a codeword not decoded  out   4      free cycles  uncorrectable  see below
+   deferred pair, entry read failed       out   4      free cycles  uncorrectable  as read
+   expired descriptor or cut bound pair   out   4      free cycles  uncorrectable  0
    =====================================  ====  =====  ===========  =============  =================
 
-A codeword is decoded when it has at most two symbol errors. A deferred pair
-is uncorrectable when one of its codewords is not, or when its entry read was
-answered with an error.
+A codeword is decoded when it has at most two symbol errors. The data of an
+uncorrectable deferred pair has every decoded codeword corrected and every
+other codeword as read. A deferred pair's entry read fails when the fetch
+behind it is answered with ``sched_rsp_error``, and then the whole pair is
+returned as read.
+
+Up to four answers of expired descriptors and cut pairs wait in each
+partition. One that finds four waiting is lost. It still counts as a protocol
+error, but its tag is never answered and it does not count as
+uncorrectable.
 
 .. table:: Status codes
 
@@ -261,14 +281,16 @@ one to its protocol-error counter.
    ========================================  ==========================================
    event                                     outcome
    ========================================  ==========================================
-   write transfers not consecutive           write dropped, no DFI write, no entry, no
+   broken write                              write dropped, no DFI write, no entry, no
                                              acknowledgement
    data write with four entries in use       DFI write done, entry dropped, never
                                              acknowledged
    expired descriptor                        answered out of slot as above, also
                                              counted as uncorrectable
    pair with no descriptor of age exactly L  pair dropped, counted once per pair
-   run of valid cycles ending in mid-pair    partial pair dropped
+   run of valid cycles ending in mid-pair    a bound pair is answered like an expired
+                                             descriptor and counted once, an unbound
+                                             one was counted at its start
    ========================================  ==========================================
 
 .. table:: Counters, 16 bits, saturating at 0xFFFF
@@ -277,18 +299,22 @@ one to its protocol-error counter.
    counter         event
    ==============  ====================================================================
    corrected       a pair answered corrected
-   uncorrectable   every final uncorrectable response, flagged ECC-page reads and
-                   expired descriptors included
+   uncorrectable   every final uncorrectable response, flagged ECC-page reads,
+                   expired descriptors and cut pairs included
    retry           a retry response
    protocol error  each event of the table above
    failed device   a corrected pair whose corrected symbols all lie in one device.
                    ``last_device`` then holds that device (0 to 3 data, 4 ECC,
-                   7 ECC-page symbols only). It reads 0 before the first such pair.
+                   7 ECC-page symbols only). It reads 0 after a ``clk_dfi``
+                   reset until the first such pair.
    ==============  ====================================================================
 
-Counters and sticky bits are cleared by a ``clk_dfi`` reset and held at zero
-while ``cfg_stat_clear`` is 1 (one ``clk_reg`` cycle, four ``clk_dfi``
-cycles, after a STAT_CLEAR write). Events in those cycles are not counted.
+An out-of-slot response counts when its last beat is taken. Counters and
+sticky bits are cleared by a ``clk_dfi`` reset and held at zero while
+``cfg_stat_clear`` is 1 (one ``clk_reg`` cycle, four ``clk_dfi`` cycles,
+after a STAT_CLEAR write). Events in those cycles are not counted.
+``last_device`` is cleared only by a ``clk_dfi`` reset, and STAT_CLEAR keeps
+it.
 
 Check-symbol bundle
 ===================
@@ -309,18 +335,14 @@ own DFI and host ports without the number, with the same timing.
      - in
      - 1 each
      - clocks from the south-channel trunks
-   * - ``par_phase``
-     - in
-     - 1
-     - 1 in a ``clk_dfi`` cycle that begins with a ``clk_par`` rising edge
    * - ``rst_dfi_n``, ``rst_par_n``
      - in
      - 1 each
      - block reset inputs, synchronized in the partition
-   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
-     - 1, 1, 8, 8
-     - test, outputs tied 0 in the RTL
+     - 1, 8, 8
+     - test, outputs tied 0 in the RTL. The partition has no ``scan_mode``.
    * - ``cs_reset``, ``cs_req_valid``, ``cs_req_write``, ``cs_req_last``
      - out
      - 1 each
@@ -366,17 +388,21 @@ own DFI and host ports without the number, with the same timing.
      - 3, 1
      - last failed device, sticky protocol error
 
-``DECODERS`` is a parameter of the partition whose default is the chosen
+``DECODERS`` is a parameter of the partition whose default, 1, is the chosen
 value. The top never overrides it.
 
 Protocol
 --------
 
 Requests are launched by the partition on ``clk_dfi`` and captured by the
-bank on ``clk_par``. The partition changes ``cs_req_*`` only at a ``clk_dfi``
-edge that starts a cycle with ``par_phase`` = 0. A request beat transfers at
-a ``clk_par`` edge where ``cs_req_valid`` and ``cs_req_ready`` are 1.
-``cs_req_ready`` is a ``clk_par`` register in the bank.
+bank on ``clk_par``. The partition changes ``cs_req_*`` only at the
+``clk_dfi`` edge that follows a ``clk_par`` rising edge, so every value is
+stable for 1 ns before the next ``clk_par`` edge. It finds those edges
+itself, by comparing a ``clk_par`` toggle register with its ``clk_dfi``
+sample, and needs no phase input. A request beat transfers at a ``clk_par``
+edge where ``cs_req_valid`` and ``cs_req_ready`` are 1. ``cs_req_ready`` is a
+``clk_par`` register in the bank, and the bank raises it only if it can also
+take a beat launched while it was 1.
 
 .. table::
 
@@ -401,9 +427,11 @@ in the order it created them and keeps each one until its whole response has
 arrived.
 
 ``cs_reset`` is 1 while the partition's ``clk_dfi`` domain is in reset and
-during the 16-cycle hold after it. While the bank sees it, or shortly after,
-the bank drops a half-received entry and every response it owes, and holds
-``cs_req_ready`` at 0 until nothing is owed and ``cs_reset`` is 0.
+during the 16-cycle hold after it. When the bank sees it, the bank drops its
+queued beats and a half-received entry. The operation in progress finishes
+but sends nothing, and no response leaves later than two ``clk_par`` cycles
+after ``cs_reset`` rises. ``cs_req_ready`` stays 0 until that operation has
+ended and ``cs_reset`` is 0.
 
 Top wiring of the lanes
 -----------------------
@@ -442,11 +470,15 @@ uncorrectable. Each bank has at most one fetch outstanding. You may answer
 fetches of different banks in any order, but the beats of two responses
 never interleave and responses are never stalled.
 
-A fetch is held back while the writeback buffer holds a writeback of the same
-ECC-page pair (address bits [31:2]) until that writeback's last beat has
-transferred. Writebacks are issued in the order they entered the buffer.
-While the ``clk_par`` domain is in reset ``sched_req_valid`` is 0 and
-``sched_rsp_*`` is ignored.
+A fetch is held back while the writeback buffer holds a writeback with the
+same address bits [31:2], of any bank, until that writeback's last beat has
+transferred. The buffer holds two writebacks of all banks and issues them in
+the order they entered it. A waiting fetch goes before a writeback, and no
+fetch comes between the two beats of a writeback. While the ``clk_par``
+domain is in reset ``sched_req_valid`` is 0 and ``sched_rsp_*`` is ignored.
+The block cannot tell a response to a fetch from before a ``clk_par`` reset
+from a new one, so reset your side with ``rst_par_n`` and answer no fetch
+from before the reset.
 
 Register port
 =============
@@ -467,13 +499,16 @@ acknowledged. Addresses outside the map read 0 and ignore writes.
    0x001           CONTROL     RW      [3:0] read_lead, reset 6. A write of 0 sets
                                        1, a write above 12 sets 12. [8] flush,
                                        write 1 to start a flush of all banks, reads
-                                       1 while any bank flushes. A write of 1
-                                       during a flush has no further effect.
+                                       1 until every bank has walked its 64
+                                       indexes and none of its writebacks waits in
+                                       the buffer. A write of 1 during a flush has
+                                       no further effect.
    0x002           STATUS      RW      [0] dirty_lost, sticky, write 1 to clear.
                                        [15:8] sticky protocol error of partitions 7
                                        to 0 (bit 8+n for partition n), RO.
    0x003           STAT_CLEAR  WO      write 1 to bit 0 to clear every counter and
-                                       sticky protocol bit, reads 0
+                                       sticky protocol bit (not last device),
+                                       reads 0
    0x100 + 8n + c  COUNTER     RO      partition n, [15:0]. c = 0 corrected, 1
                                        uncorrectable, 2 retry, 3 protocol error, 4
                                        failed device, 5 last device ([2:0]), 6 and
@@ -506,11 +541,10 @@ reset. ``dfi_sync`` is sampled on ``clk_dfi``. When it is 1 in cycle E-1
 
 ``clk_reg`` is bit 1 of a counter that counts 0, 1, 2, 3, and an unknown
 counter is taken as low. The shortest ``clk_par`` period stays 2 ns and the
-shortest ``clk_reg`` period 4 ns. ``par_phase`` follows the realigned
-``clk_par``. The first pulse must come before any reset is released. After
-release, every pulse must find the dividers in phase, because the partitions
-use a delayed copy of ``par_phase`` and a realignment under traffic could
-drop or repeat a bundle beat.
+shortest ``clk_reg`` period 4 ns. The first pulse must come before any reset
+is released. A pulse after release may find the dividers out of phase under
+traffic, because the partitions find the realigned ``clk_par`` edges
+themselves.
 
 The scheduler and register ports are timed against ``clk_par`` and
 ``clk_reg`` at the boundary, whose rising edges coincide with ``clk_dfi``
@@ -540,10 +574,11 @@ the logic behind it is in reset.
    * - ``rst_dfi_n``
      - In every partition ``host<n>_req_ready``, ``host<n>_rsp_valid``,
        ``host<n>_wack_valid`` and ``dfi<n>_wrdata_en`` are 0, DFI read data
-       is dropped and ``cs_reset`` is 1. Descriptors, return entries,
-       correction slots, the symbol queue, pending acknowledgements,
-       counters and sticky bits are cleared. Each bank drops a half-received
-       entry and every response it owes. The cache contents stay.
+       is dropped and ``cs_reset`` is 1. Descriptors, correction slots,
+       waiting expired answers, the symbol queue, pending acknowledgements,
+       counters, sticky bits and last device are cleared. Each bank drops
+       a half-received entry and every response it owes. The cache
+       contents stay.
      - The hold keeps ``host<n>_req_ready`` at 0 and drops DFI data for 16
        more cycles. Then every port works normally, and a request in the
        first cycle with ready is taken. Reads with no final response,
@@ -552,7 +587,8 @@ the logic behind it is in reset.
      - ``cs_req_ready`` and ``sched_req_valid`` are 0, ``sched_rsp_*`` is
        ignored, the writeback buffer and every fetch are dropped, and dirty
        entries are lost (dirty_lost is set). Host and DFI ports keep
-       working. The partitions drop half-received responses.
+       working. The partitions drop half-received responses. Your scheduler
+       must reset with it.
      - Each bank writes zero to its 64 tag words with ``cs_req_ready`` at 0,
        also at power-on. The partitions then send again, in the original
        order, every write entry and entry read without a complete response.
@@ -602,8 +638,9 @@ Requests that meet
        a read-modify-write. A write that reaches an index after its step
        leaves it dirty when the flush ends. A write before the step is
        written back by it. CONTROL.flush reads 0 when every bank has
-       stepped through its 64 indexes, and the writebacks may still wait
-       in the buffer.
+       stepped through its 64 indexes and its writebacks have left on
+       ``sched_req``. Steps and requests alternate when both wait, and a
+       steady stream of a bank's misses can keep its flush busy.
    * - a flush step and a fill of one index
      - Both are steps of the bank's in-order stream and never interleave.
    * - two acknowledgements in one cycle (an ECC-page write and a bank
@@ -614,10 +651,20 @@ Requests that meet
        free cycle.
    * - a pair and two candidate descriptors
      - Only the descriptor of age exactly L binds. An older one has expired.
+   * - a read_lead write and descriptors in flight
+     - Not allowed. A descriptor in flight can stay unanswered or bind to a
+       later pair.
+   * - an expiry and a cut bound pair in one cycle
+     - Both are kept, the expiry first, as long as fewer than four answers
+       wait.
+   * - a fetch and a buffered writeback of another bank with the same
+       address bits [31:2]
+     - The fetch waits for the writeback as if it were its own bank's.
    * - a flagged read and a full correction queue
      - The read is answered retry.
    * - a counter event and STAT_CLEAR
-     - The clear wins and the event is not counted.
+     - The clear wins and the event is not counted. ``last_device`` keeps
+       its value.
    * - a register request and ``rst_reg_n``
      - The request is served after the reset ends.
    * - ``rst_dfi_n`` alone, in mid-traffic

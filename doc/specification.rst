@@ -144,7 +144,8 @@ Units
 -----
 
 Everything in the partition runs on ``clk_dfi`` except the registers that
-receive the check-symbol responses, which run on ``clk_par``.
+receive the check-symbol responses and the symbol port's edge register, which
+run on ``clk_par``.
 
 .. list-table::
    :header-rows: 1
@@ -153,187 +154,253 @@ receive the check-symbol responses, which run on ``clk_par``.
    * - module
      - work
    * - ``sc_write_encoder``
-     - takes the four host beats of a write, accumulates the four check
-       symbols of its 16 codewords and drives the four DFI cycles. A data
-       write hands its 256-bit entry to the symbol port.
+     - takes the four host beats of a write, forms the four check symbols
+       of its 16 codewords and drives the four DFI cycles. A data write
+       hands its 256-bit entry to the symbol port.
    * - ``sc_read_path``
-     - binds DFI pairs to read descriptors, accumulates T_0 and T_1 for the
-       16 codewords, returns a clean pair in four host beats and moves a
-       flagged data pair to the correction queue
+     - binds DFI pairs to read descriptors, checks the 16 codewords of each
+       pair with T_0 and T_1, returns a clean pair in four host beats from a
+       five-stage delay line and hands a flagged data pair to the correction
+       queue
    * - ``sc_correction_queue``
-     - holds flagged pairs with their entries, hands them to the decoders
-       and sends the out-of-slot responses in queue order
-   * - ``sc_decoder`` (``DECODERS`` copies)
-     - corrects one codeword per cycle at a fixed latency
+     - holds flagged pairs and their entries in slots, feeds them to the
+       decoders and sends the out-of-slot responses in queue order
+   * - ``sc_decoder`` (``DECODERS`` copies, one as built)
+     - corrects one codeword per cycle at a latency of eight cycles, with
+       one pipelined divider (``sc_gf_divider``)
    * - ``sc_symbol_port``
      - one in-order queue of write entries and entry reads toward bank n,
-       the check-symbol bundle, the write acknowledgements
+       the check-symbol bundle and its ``clk_par`` edge detection, the write
+       acknowledgements
    * - ``sc_lanes``
      - carries the bundles of up to three outer partitions across this one
    * - ``sc_counters``
      - event counters and the sticky protocol-error bit
 
-``subchannel`` itself synchronizes the resets, re-registers ``par_phase``
-twice on ``clk_dfi`` (a partition may add any even number of stages and keep
-its meaning) and muxes the host response, in-slot beats first.
+``subchannel`` itself synchronizes the resets, holds its ``clk_dfi`` logic
+in reset for 16 cycles after ``rst_dfi_n`` is released and muxes the host
+response, in-slot beats first. It has no ``par_phase`` input (section Clocks)
+and no ``scan_mode`` port, because it holds no SRAM and no clock mux. Its
+clock gates take ``scan_en`` as their test enable.
 
 Write path
 ----------
 
 Host beat p of a write is pair cycle p without the ECC device. Beats 0 and 1
 carry positions 0 to 3 of codewords 0 to 7 and 8 to 15, beats 2 and 3 carry
-positions 4 to 7 of the same codewords. Each beat adds its contribution to
-the running check sums of its eight codewords.
+positions 4 to 7 of the same codewords. Every transfer is registered, and a
+write is committed only by its fourth beat, so the beats before it wait in a
+three-stage delay line. The checks of codewords 0 to 7 are formed in one step
+when beat 2 arrives, from beat 2 and beat 0 two stages down the line, and
+those of codewords 8 to 15 one cycle later from beats 3 and 1.
 
 .. table:: Write pipeline, with the fourth beat accepted in cycle w
 
    ==========  ===============================================================
    cycle       step
    ==========  ===============================================================
-   w-3 to w    beats 0 to 3 accepted, check sums updated
-   w+1         checks complete, the four DFI cycles formed with the ECC device
-               filled in, the entry queued to the symbol port
+   w-3 to w    beats 0 to 3 accepted
+   w           checks of codewords 0 to 7
+   w+1         checks of codewords 8 to 15, write committed, pair cycle 0
+               formed with the ECC device filled in
+   w+2         entry of a data write handed to the symbol port
    w+2 to w+5  pair cycles 0 to 3 on ``dfi_wrdata``
+   w+5         acknowledgement of an ECC-page write
    ==========  ===============================================================
 
-Position 8 of codewords 0 to 7, needed in pair cycle 0, is complete after
-beat 2, and position 8 of codewords 8 to 15 after beat 3. The register stage
-at w+1 costs one cycle and gives the check network a whole cycle. The next
-write's beats arrive from w+1 while this one drains until w+5, so the
-encoder holds two pairs. An ECC-page write runs the same pipeline, queues no
-entry and is acknowledged from the encoder.
+Line 1's ECC symbols wait two cycles for pair cycles 2 and 3. The next write's
+beats arrive from w+1 while this one drains until w+5. A transfer that is not
+the next beat of the open write (another kind, tag or address, a read, or no
+transfer at all) breaks it. The broken write is dropped and counted, and a
+write transfer that breaks it opens a new write. An ECC-page write runs the
+same pipeline and queues no entry.
 
 Read path
 ---------
 
-Every cycle with ``dfi_rddata_valid`` adds five symbols (positions 0 to 3
-and 8, or 4 to 7 and 9) of eight codewords into T_0 and T_1. With the last
-cycle of a pair in cycle r, T is registered at r+1 and the decision is made
-at r+2.
+Every DFI cycle is registered and passes a delay line of five 320-bit stages.
+A run of cycles with ``dfi_rddata_valid`` is cut into pairs from its first
+cycle. The read path forms T_0 and T_1 of eight codewords at once, from a
+line 1 cycle at the first stage and the line 0 cycle with the same c two
+stages further down, so no sum is carried from cycle to cycle.
 
 .. table:: Read pipeline, with the last DFI cycle of the pair in cycle r
 
    ==========  ===============================================================
    cycle       step
    ==========  ===============================================================
-   r-3 to r    pair cycles 0 to 3 received, T accumulated
-   r+1         T of all 16 codewords registered
-   r+2         host beat 0 of a clean pair or a flagged ECC-page pair, or a
-               flagged data pair moved to a free correction slot with its
-               entry read pushed into the symbol queue (retry if none is free)
+   r-3 to r    pair cycles 0 to 3 received
+   r           T of codewords 0 to 7, from pair cycles 0 and 2
+   r+1         T of codewords 8 to 15, from pair cycles 1 and 3, pair flagged
+               or clean
+   r+2         host beat 0 of a clean pair or an ECC-page pair, or a flagged
+               data pair handed to a free correction slot with its entry read
+               queued (retry if none is free)
    r+3 to r+5  host beats 1 to 3 of a clean pair or an ECC-page pair
    ==========  ===============================================================
 
-A pair is held from r-3 to r+5, nine cycles, and pairs start at most every
-four cycles, so ceil(9 / 4) = 3 return entries cover back-to-back pairs. The
-clean-read latency is 5 cycles against the limit of 8.
+Host beats are taken from the fifth stage, so every in-slot beat leaves
+exactly five cycles after its DFI cycle, and the clean-read latency is
+5 cycles against the limit of 8. At r+2 stage 5 - p holds pair cycle p, and a
+flagged data pair is handed to the correction queue from those fixed stages.
+No pair is held anywhere else, so back-to-back pairs need no return buffer.
 
-The descriptor store holds 12 descriptors, one for each cycle of the longest
-lead, so no descriptor is ever refused. Each descriptor counts its age, and a
-pair binds only to the descriptor whose age equals ``cfg_read_lead`` in the
-pair's first cycle. A descriptor older than the lead expires at once, which
-also covers a lead lowered under traffic. Pairs and descriptors that do not
-bind are handled as protocol errors, described in the interface.
+A read descriptor enters a shift line of 13 stages and moves one stage each
+cycle, so no descriptor is ever refused. The partition registers
+``cfg_read_lead`` and clamps it to 1 to 12. It sees a pair start one cycle
+after the pair's first DFI cycle, so a descriptor accepted in cycle a sits at
+stage L+1 when its pair (first DFI cycle a+L) starts, and binds there only. A
+descriptor that reaches stage L+1 without a pair start expires there. A
+descriptor past that stage when the lead changes is never answered, and one
+short of it binds to a later pair, so the lead may change only while no
+descriptor is in flight. A bound pair whose run ends before its fourth cycle
+is answered as an expired descriptor. Up to four such answers wait in the
+correction queue. The outcomes at the ports are given in the interface,
+section Reads.
 
 Correction queue and decoders
 -----------------------------
 
-A flagged data pair takes a correction slot at r+2 and its entry read leaves
-at once. A decoder takes the oldest slot whose entry has arrived, feeds its 16
-codewords in 16 cycles and starts the next pair in the following cycle. The
-decoder writes the corrected positions 0 to 7 back into the slot. When all
-16 codewords are back, the slot sends its four out-of-slot beats and frees
-itself after the last one. Out-of-slot responses leave in the order their
-pairs entered the queue.
+A flagged data pair takes the slot at the queue's tail at r+2, and its entry
+read is queued to the symbol port in the same cycle. Slots are taken and freed
+in ring order. Entries return in queue order because the bank answers in
+order, and a decoder takes the slot at the dispatch pointer once its entry
+has arrived. It feeds the slot's 16 codewords in 16 cycles and can take the
+next slot in the cycle after its last feed. A slot whose entry came back with
+an error is skipped without decoding.
 
-The decoder is a plain pipeline. It solves the Peterson equations for up to
-two errors. With D = S_1^2 + S_0 S_2 and N_1 = S_0 S_3 + S_1 S_2, the locator
-coefficients are σ_1 = N_1 / D and σ_2 = (S_1 S_3 + S_2^2) / D. Because
-σ_1 = X_1 + X_2, the value division needs 1 / σ_1 = D / N_1, and both
-inversions run side by side. A single error has X = S_1 / S_0 and value S_0.
+Each slot holds the pair's data symbols as a ring of 16 words of 64 bits, and
+its ECC-device symbols and entry as 16 words of 16 bits each, 1,536 flops
+behind three clock gates. While a decoder reads a slot, word 0 goes to the
+decoder and the ring turns one word per cycle. Each corrected word re-enters
+at word 15 as it returns and also turns the ring, so after the last write-back
+every codeword is back at its own word, whatever the decoder latency. The
+check symbols stay in place and are picked by a count of the turns. When all
+16 codewords are back, the slot sends its four out-of-slot beats and is freed
+when the last one is taken. Out-of-slot responses leave in the order their
+pairs entered the queue, and they alternate with expired-descriptor answers
+when both wait.
 
-.. table:: Planned decoder stages (an estimate, ``DECODER_LATENCY`` in the package is the figure in force)
+The decoder solves the Peterson equations for up to two errors without
+dividing by their determinant. With
+
+.. math::
+
+   D = S_0 S_2 + S_1^2, \qquad N_1 = S_1 S_2 + S_0 S_3, \qquad N_2 = S_1 S_3 + S_2^2 ,
+
+the error locators X_i are the roots of D X^2 + N_1 X + N_2, found by a Chien
+search over the 12 positions. A single error has D = N_2 = 0, S_0 ≠ 0 and
+exactly one position with S_0 X = S_1. The error values are
+
+.. math::
+
+   Y_i = (S_0 + Q\,S_1) + (Q\,S_0)\,X_i, \qquad Q = D / N_1 = 1 / (X_1 + X_2) ,
+
+with Q = 0 for a single error, which gives Y = S_0. One GF(2^8) division
+(numerator times denominator^254, a three-stage multiplier tree) runs beside
+the Chien search, where the plan had two inversions.
+
+.. table:: Decoder stages (``DECODER_LATENCY`` = 8)
 
    =====  ==============================================================
    stage  work
    =====  ==============================================================
-   1      S_0 to S_3 from the 12 symbols
-   2      D, N_1, N_2 and the single-error terms
-   3, 4   inverses of D, N_1 and S_0 (GF(2^8) inversion in two stages)
-   5      σ_1, σ_2, 1 / σ_1, single-error location
-   6      Chien search over the 12 positions
-   7      error values, correction, fail flag (three or more errors)
+   1      input register
+   2      S_0 to S_3
+   3      D, N_1, N_2
+   4      Chien search for both forms, divider stage 1
+   5      accept two roots with D ≠ 0, or one match with D = N_2 = 0
+          and S_0 ≠ 0, else fail if any syndrome is nonzero, divider
+          stage 2
+   6      wait, divider stage 3
+   7      error value terms S_0 + Q S_1 and Q S_0
+   8      correction of positions 0 to 7, fail flag, error mask
    =====  ==============================================================
 
-A codeword that fails leaves its symbols as read. A pair is corrected when
-all 16 codewords decode, and uncorrectable otherwise or when its entry read
-was answered with an error.
+A codeword that decodes is corrected, and one that fails (three or more
+symbol errors detected) keeps its symbols as read. A pair is answered
+corrected when all 16 codewords decode. Otherwise it is uncorrectable, with
+its decoded codewords corrected and its failed ones as read, as the
+reference model's ``decode_pair`` does. A pair whose entry read was answered
+with an error is uncorrectable with all its data as read.
 
 Correction queue depth
 ~~~~~~~~~~~~~~~~~~~~~~
 
 To sustain one corrected pair every 16 / ``DECODERS`` cycles, the queue needs
 as many slots as pairs that are in flight over one slot's occupancy (Little's
-law):
+law). The 3-bit slot number caps the depth at 8.
 
 .. math::
 
-   \mathrm{CQ\_DEPTH} = \left\lceil \frac{\mathrm{SLOT\_CYCLES} \times \mathrm{DECODERS}}{16} \right\rceil
+   \mathrm{CQ\_DEPTH} = \min\left(8, \left\lceil \frac{\mathrm{SLOT\_CYCLES} \times \mathrm{DECODERS}}{16} \right\rceil\right)
 
 SLOT_CYCLES counts from r+2 to the last out-of-slot beat with the entry
-hitting in the bank. The plan's estimate, counted from s = r+2, follows.
+hitting in the bank. It measured 43 to 46 cycles. The entry read's round trip
+through the bank takes 13 of them, and the rest is the 16 feed cycles, the
+decoder's 8, the four beats and the hand-over between them. The plan estimated 40. The
+RTL sets SLOT_CYCLES = 46. The table gives the depth and the synthesis
+figures (SS, 1.0 ns) for each ``DECODERS`` setting.
 
-.. table:: Slot occupancy estimate
+.. table:: Partition size by ``DECODERS``
 
-   =====================================================  ======  =======
-   step                                                   cycles  done by
-   =====================================================  ======  =======
-   entry read launched at the next phase-0 edge           2       s+2
-   request captured by the bank                           1       s+3
-   tag and data read, compare, beat 0 registered          4       s+7
-   beat 1 registered                                      2       s+9
-   both beats in the partition's ``clk_par`` registers    2       s+11
-   entry seen on ``clk_dfi``                              1       s+12
-   decoder starts                                         1       s+13
-   remaining 15 codewords enter the decoder               15      s+28
-   decoder latency                                        7       s+35
-   four out-of-slot beats, one in-slot beat among them    5       s+40
-   =====================================================  ======  =======
+   ============  ========  ======  ======  =========
+   ``DECODERS``  CQ_DEPTH  cells   flops   area, um²
+   ============  ========  ======  ======  =========
+   1             3         38,110  11,975  6,388
+   2             6         58,153  17,641  9,474
+   3             8         74,207  21,708  11,884
+   4             8         80,420  22,587  12,791
+   ============  ========  ======  ======  =========
 
-SLOT_CYCLES is therefore about 40, and with two decoders
-CQ_DEPTH = ceil(40 x 2 / 16) = 5. The formula gives 3, 5, 8 and 10 slots for
-one to four decoders. A measured occupancy of 41 cycles or more would need a
-sixth slot for two decoders, so the depth follows the occupancy that the
-workload run measures. Each slot holds 1,280 pair bits and 256 entry bits,
-about 1,536 flops. A flagged pair that finds no free slot is answered with
-retry. Entry reads queue behind earlier write entries, so a heavy write
-stream lengthens the occupancy and produces retries, which the counters
-show.
+``DECODERS`` is 1. One decoder meets the interval target (one corrected pair
+per 15.97 cycles in the decoder's unit bench, against 16) and is the setting
+nearest the plan's size. Two decoders gave 7.92 to 8.00 cycles. A flagged
+pair that finds no free slot is answered with retry. Entry reads queue behind
+earlier write entries, so a heavy write stream lengthens the occupancy and
+produces retries, which the counters show.
 
 Symbol port
 -----------
 
 The symbol port keeps one in-order queue of write entries and entry reads in
-the order they were created. The queue holds four write entries (one for
-each write credit) and ``CQ_DEPTH`` entry reads, so a read push always finds
-room. A data write that finds four write entries in use is dropped from the
-queue (its DFI write still goes out). A request leaves the queue only when
-its whole response has arrived.
+the order they were created. Its order ring has 4 + CQ_DEPTH places, each a
+write flag and a 3-bit index. A write entry points into a store of four
+296-bit entries (entry, address and tag), one for each write credit, and an
+entry read points to its correction slot, whose pair address the port keeps.
+A read push therefore always finds room. A write entry and an entry read
+created in one cycle are queued write first. A data write that finds four
+write entries in use is dropped from the queue (its DFI write still goes out).
+A request leaves the queue only when its whole response has arrived.
 
-Request beats change only at a ``clk_dfi`` edge that starts a cycle with
-phase 0, so each value is stable across the next ``clk_par`` edge, where the
-bank captures it. A write entry is two beats and an entry read one. The
-responses are captured by ``clk_par`` registers and reach the ``clk_dfi``
-logic as a one-cycle pulse once both beats of an entry are in.
+The port finds ``clk_par`` edges itself. A ``clk_par`` register toggles at
+every ``clk_par`` edge and a ``clk_dfi`` register samples it, and the two
+differ in exactly the ``clk_dfi`` cycles that begin with a ``clk_par`` edge.
+The port launches request beats at the end of such a cycle, so each value is
+stable for 1 ns before the next ``clk_par`` edge, where the bank captures it.
+It takes response beats from its ``clk_par`` registers in such a cycle, once
+per ``clk_par`` cycle. The comparison is an ordinary timed path of 1 ns from
+``clk_par`` to ``clk_dfi``. A write entry is two beats and an entry read one.
+An entry reaches the correction queue as a one-cycle pulse once both beats
+are in.
+
+``host_wack`` gives an ECC-page acknowledgement from the encoder first when
+both meet. Bank acknowledgements wait in a queue of two, which never fills,
+because they come at most every other cycle and page acknowledgements at most
+every fourth.
 
 The write credits close a loop through the bank. With the fourth beat in w,
-the entry is queued at w+1, launched at w+2 or w+3 and captured at w+3 or
-w+4. The bank reads the tag two cycles later, writes tag and data with the
-acknowledgement two cycles after that, and the partition raises
-``host_wack_valid`` three cycles later, at w+10 or w+11. A credit spent at
-the first beat (w-3) can be spent again from w+12, a loop of at most 15
-cycles. Four credits sustain one write every four cycles while the loop stays
-within 16 cycles, a margin of one cycle.
+the entry is queued at w+2, and its beats leave at the next two ``clk_par``
+edges, beat 0 on the bundle from w+4 or w+5. The bank takes beat 0 into the
+low half of its request register, issues the lookup once beat 1 is in, and
+writes tag and entry in the lookup's cycle together with the acknowledgement,
+which the partition's ``clk_par`` register takes one ``clk_par`` cycle later.
+``host_wack_valid`` follows in w+14 or w+15. A credit spent at the first beat
+(w-3) is therefore back after 17 or 18 cycles, more than the 16 cycles in
+which four credits carry one write every four cycles. A stream of data writes
+alone, with entries hitting, is limited to about four writes per 18 cycles
+(28 GB/s), below the line-pair rate. Mixed traffic holds the rate because
+reads and ECC-page writes spend no credit.
 
 After a ``clk_par`` reset the port discards a half-received response and
 sends again, in the original order, every queued request without a complete
@@ -384,18 +451,20 @@ Top ``sorachi_ecc``
      - contents
    * - ``pc_bank`` (8 copies)
      - one ``fakeram7_64x256`` (entries) and one ``fakeram7_64x28`` (tags)
-       behind the wrappers ``sram_64x256`` and ``sram_64x28``, tag compare,
-       the partition's request stream
+       behind the wrappers ``sram_64x256`` and ``sram_64x28``, the request
+       queue, tag compare, the partition's request stream and the flush walk
    * - ``pc_fetcher``
-     - one outstanding fetch per bank, fill into the bank
+     - one fetch at a time from the banks, round robin, and the fill
    * - ``pc_writeback``
-     - the writeback buffer for dirty victims and flushes
+     - the writeback buffer for dirty victims and flushes, two entries
+       shared by all banks
    * - ``pc_sched_port``
-     - arbitration of fetches and writebacks onto the 128-bit scheduler port
+     - fetches and writebacks onto the 128-bit scheduler port
    * - ``reg_block``
-     - register port, CONTROL, STATUS, counter reads, ``cfg_*`` outputs
+     - register port, CONTROL, STATUS, counter reads, ``cfg_*`` outputs,
+       the dirty-loss catch
    * - ``clock_gen``
-     - dividers, scan clock muxes, ``par_phase``
+     - dividers and scan clock muxes
    * - ``reset_sync``
      - one synchronizer per domain and level
 
@@ -409,6 +478,16 @@ fetches. Only an entry read that misses fetches. The bank serves its
 partition's requests in order, one at a time. Flush steps and fills enter the
 same stream, so nothing interleaves with a tag update.
 
+Request beats enter a queue of two, loaded straight from ``cs_req_*`` by
+``cs_req_ready`` because the far partitions' bundles leave little time at
+this end. ``cs_req_ready`` is a register, so a beat can be in flight when it
+falls, and the bank raises it only if the queue can also take that beat. Beat
+0 of a write entry loads only the low half of the request register, as soon
+as that half is free. The address and kind come with the last beat, which
+issues the request. The tag is compared and the request decided in the
+``clk_par`` cycle after the macro read, so a hitting request takes two cycles
+(2.06 cycles measured per hitting write or read).
+
 .. list-table:: Bank operations
    :header-rows: 1
    :widths: 28 72
@@ -417,45 +496,61 @@ same stream, so nothing interleaves with a tag update.
      - steps
    * - write entry
      - read the tag. On a hit, an invalid entry or a clean miss, write entry
-       and tag {1, 1, tag}. On a dirty miss, move the victim to the writeback
-       buffer first, waiting for room. Then acknowledge.
+       and tag {1, 1, tag} with the acknowledgement. On a dirty miss, hand
+       the victim to the writeback buffer, waiting for room, and write entry
+       and tag in the hand-off cycle with the acknowledgement.
    * - entry read, hit
      - read tag and entry together, send two response beats
    * - entry read, miss
-     - move a dirty victim to the writeback buffer, fetch, fill with tag
-       {1, 0, tag}, send two beats. A fetch answered with an error is not
-       filled and is answered with ``cs_rsp_error``.
+     - hand a dirty victim to the writeback buffer and write its tag clean
+       in the same cycle, so a failed fetch leaves nothing to write back
+       twice. Fetch, fill with tag {1, 0, tag}, then look the entry up again
+       and answer from the macro. A fetch answered with an error is not
+       filled and is answered with ``cs_rsp_error`` on both beats, data 0.
    * - flush step
-     - read the tag of one index. If dirty, move the entry to the writeback
-       buffer and write the tag clean. One read-modify-write between
-       requests.
+     - read the tag of one index. If dirty, hand the entry to the writeback
+       buffer and write the tag clean in the hand-off cycle. Flush steps
+       alternate with requests when both wait.
    * - tag clear
      - after a ``clk_par`` reset, write zero to all 64 tag words with
        ``cs_req_ready`` low
 
 Each macro takes one access per ``clk_par`` cycle, and the macros run in
-parallel. A write that hits takes a tag read and one tag and data write, two
-cycles, and the next request's beats arrive during those two cycles. The bank
-therefore keeps up with a partition that writes one pair every four
+parallel. The next request's beats arrive during the two cycles of a hitting
+one, so the bank keeps up with a partition that writes one pair every four
 ``clk_dfi`` cycles. The macro's clock-to-output time is 218 ps in the kit's
 typical-only model (an estimate) against the 2 ns cycle. The wrappers hold
 ``ce_in`` low while ``scan_mode`` is high, so shift never writes a macro.
 
-While a bank sees ``cs_reset`` it drops a half-received entry and every
-response it owes. A fetch already issued still completes and fills. The bank
-holds ``cs_req_ready`` low until nothing is owed and ``cs_reset`` is low.
+A flush walks the 64 indexes of every bank. A bank stays busy after its walk
+until none of its writebacks waits in the buffer, so CONTROL.flush reads 0
+only when every flushed entry has left on ``sched_req``.
+
+When a bank sees ``cs_reset`` it empties its request queue and drops a
+half-received entry. The operation in progress finishes but owes nothing, and
+a fetch already issued still completes and fills. ``cs_req_ready`` stays low
+until that operation has ended and ``cs_reset`` is low. Responses stop
+within two ``clk_par`` cycles of ``cs_reset``, well inside the 16-cycle hold.
 
 Fetcher, writeback and scheduler port
 -------------------------------------
 
-A bank has at most one fetch outstanding because it blocks on its miss. A
-fetch waits while the writeback buffer holds a writeback of the same page
-pair (address bits [31:2]) and goes out only after that writeback's last
-beat has transferred. The writeback buffer has at least two entries, shared
-by all banks, and issues writebacks in the order they entered it. Two
-writebacks of one entry can both be in the buffer (a write miss refills an
+A bank has at most one fetch outstanding because it blocks on its miss. The
+fetcher takes one bank's fetch at a time, round robin, and holds it while the
+writeback buffer holds a writeback with the same address bits [31:2],
+whatever its bank, until that writeback's last beat has transferred. Entries
+of different banks never share a page pair, so comparing without the bank
+only adds waits. The fill goes to the bank in the cycle after the last
+response beat. The fetcher cannot tell a response to a fetch from before a
+``clk_par`` reset from a new one, so the scheduler must reset with
+``rst_par_n`` (interface, section Scheduler port).
+
+The writeback buffer has two entries shared by all banks. It takes one victim
+per cycle, round robin, and issues writebacks in the order they entered it.
+Two writebacks of one entry can both be in the buffer (a write miss refills an
 entry without fetching), and that order keeps the newer one last. The
-arbitration between fetches and writebacks is otherwise free.
+scheduler port prefers a fetch to a writeback, holds a presented beat until
+it transfers and sends the two beats of a writeback back to back.
 
 A write stream that misses the cache evicts one 32-byte entry per pair,
 8 GB/s per partition, while the 128-bit port carries 16 B x 500 MHz =
@@ -471,7 +566,11 @@ Register block
 CONTROL and STATUS and reads the partitions' counters directly (every
 functional clock is synchronous, so these paths are timed). It drives
 ``cfg_read_lead`` and ``cfg_stat_clear`` to every partition and starts
-flushes in the banks.
+flushes in the banks. Three ``clk_par`` flops without reset catch a
+``clk_par`` reset that starts while any bank holds a dirty entry or a
+writeback is pending. They have no reset because they must see that reset
+begin, and their event lasts two ``clk_par`` cycles, so one ``clk_reg`` edge
+sets dirty_lost.
 
 Ordering rules
 ==============
@@ -479,7 +578,7 @@ Ordering rules
 The block keeps three rules.
 
 #. A write is acknowledged only once its entry is in the cache. The bank
-   sends the acknowledgement after its data-macro write.
+   sends the acknowledgement with its data-macro write.
 #. A correction uses the newest symbols of its pair. The partition's single
    queue keeps an entry read behind every earlier write entry, the bank
    serves in order, and the controller presents no write to a pair while an
@@ -487,13 +586,110 @@ The block keeps three rules.
 #. No fetch passes a writeback of its page pair. The fetch waits in the
    fetcher as described above.
 
+Model checking
+==============
+
 The message protocol between a partition and its bank, and the bank
-pipeline, are checked in two Murphi models before their RTL is written
-(``make model``). The message model has one partition, one bank and two
-addresses that share an index, with writes, correction reads, fetches,
-writebacks, flushes, ECC-page traffic and the resets of both domains. The
-cycle model follows the bank pipeline with fills and flush steps. Both check
-ownership, data, order and deadlock.
+pipeline, were checked in two Murphi models before their RTL was written.
+``make -C model murphi`` runs both, and ``make -C model murphi-faults``
+seeds each fault below and requires a counterexample from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - model
+     - scope
+     - left out
+   * - ``messages``
+     - one partition and one bank, two pairs that share cache index 0 and
+       differ in tag and page pair, two write credits, one read slot, a
+       writeback buffer of two and the scheduler. Writes, correction reads,
+       fetches with and without error, writebacks, flushes, the
+       ``clk_dfi`` reset with ``cs_reset`` and its hold, and the
+       ``clk_par`` reset with resend and dirty-loss flag.
+     - the other banks, the flush walk beyond the one shared index, and the
+       skew between the ``clk_par`` reset synchronizers, which the tag
+       clear outlasts
+   * - ``bank_pipeline``
+     - the bank cycle by cycle with its request queue, request register,
+       both macros and their read registers, victim hand-off, fetch, fill
+       and lookup again, the flush walk and ``cs_reset``. One index, two
+       pairs, two requests queued in the partition, a writeback buffer of
+       one, and a fetcher, writeback engine and scheduler that answer after
+       any delay.
+     - the ``clk_par`` reset and tag clear (covered by ``messages``), and
+       the 16-cycle hold, cut to the three cycles that the bank needs
+
+Both check ownership (one owner holds the newest symbols, and every clean copy
+matches it), data (an entry read returns the symbols that belong to its data
+read), order (a response that no request waits for is an error) and that
+every request is eventually answered. ``messages`` found no error in 4.52 million states
+(103 to 124 s on four threads) and ``bank_pipeline`` none in 1.29 million
+states (28 to 34 s).
+
+The models settled the rules given above for the bank and the symbol port,
+and the interface rules that the controller and the scheduler must keep. Each
+seeded fault undoes one of them. Its counterexample is a test case of
+``murphi-faults``, named by the model's fault number (M for ``messages``, P
+for ``bank_pipeline``).
+
+.. list-table:: Seeded faults
+   :header-rows: 1
+   :widths: 7 53 40
+
+   * - case
+     - fault
+     - counterexample
+   * - M1
+     - the controller writes a pair while an earlier read of it is open
+     - a correction reads other symbols than those of its data read
+   * - M2
+     - a fetch passes a buffered writeback of its page pair
+     - the assertion on fetch order fails
+   * - M3
+     - the bank keeps what it owes across ``cs_reset``
+     - a write beat 0 arrives while a write entry is half received
+   * - M4
+     - entry reads are not resent after a ``clk_par`` reset
+     - a request is never answered
+   * - M5
+     - dirty_lost ignores entries in the writeback buffer
+     - stored symbols are lost without the sticky flag
+   * - M6
+     - a fetch answered with an error fills the entry
+     - ownership fails
+   * - M7
+     - the scheduler answers a fetch from before a ``clk_par`` reset
+     - the bank gets a fetch response it does not expect
+   * - M8
+     - entry reads overtake earlier write entries
+     - a correction reads other symbols than those of its data read
+   * - M9
+     - after a ``clk_dfi`` reset the controller reads a pair before
+       rewriting its unacknowledged write
+     - a correction reads other symbols than those of its data read
+   * - P1
+     - a flush step reads the tag and writes it clean in a later step
+     - ownership fails
+   * - P2
+     - beat 0 loads the request address
+     - ownership fails
+   * - P3
+     - the next request issues before entry beat 1 is sent
+     - two responses in one cycle
+   * - P4
+     - ``cs_req_ready`` ignores a beat in flight
+     - a request beat is lost to a full queue
+   * - P5
+     - the bank keeps what it owes across ``cs_reset``
+     - a response with no request waiting for it
+   * - P6
+     - the next request issues in the cycle of a write
+     - two accesses to a macro in one cycle
+   * - P7
+     - beat 0 is taken while the request register is in use
+     - the entry halves of two writes are stored together
 
 Clocks, modes and resets
 ========================
@@ -506,10 +702,10 @@ Clocks
    ============  ===============================  ======  =======================================
    clock         source                           period  sinks
    ============  ===============================  ======  =======================================
-   ``clk_dfi``   port, from the PHY at south      1 ns    partitions, dividers, top ``clk_dfi``
-                 center                                   logic
+   ``clk_dfi``   port, from the PHY at south      1 ns    partitions, dividers
+                 center
    ``clk_par``   divide by 2 in ``clock_gen``,    2 ns    top logic, SRAMs, the partitions'
-                 on the buffer after the divider          receive registers
+                 on the buffer after the divider          receive and edge registers
                  register
    ``clk_reg``   divide by 4 in ``clock_gen``     4 ns    register block
    ``scan_clk``  port, from the test controller   10 ns   every register in mode shift
@@ -523,9 +719,12 @@ the interface, section Clocks and dfi_sync. Until the first pulse the
 dividers are unknown in four-state simulation, and an unknown counter is
 treated as low.
 
-``par_phase`` is a ``clk_dfi`` register in ``clock_gen`` that is 1 in every
-``clk_dfi`` cycle that begins with a ``clk_par`` rising edge. It goes to
-every partition, which uses it to launch the check-symbol requests.
+No phase signal leaves ``clock_gen``. Each partition's symbol port finds the
+``clk_par`` edges itself (section Symbol port). The plan sent a ``par_phase``
+register to every partition, where it was registered twice more. After a
+``dfi_sync`` pulse that stretches ``clk_par``, those copies marked the wrong
+cycles for a few cycles, and the port took one acknowledgement twice (the
+design review, IR-1).
 
 All functional clocks are timed together. A bundle request launches on
 ``clk_dfi`` at an edge that is not a ``clk_par`` edge and is captured by the
@@ -538,7 +737,8 @@ Modes
 
 Mode ``func`` has ``scan_mode`` = 0 and ``scan_en`` = 0. In mode ``shift``
 (``scan_mode`` = 1, ``scan_en`` = 1) muxes in ``clock_gen`` put ``scan_clk`` on
-all three trees.
+all three trees. ASAP7 has no mux cell, so ``clock_mux`` is plain logic that
+the constraints hold by case analysis on ``scan_mode``.
 
 Resets
 ------
@@ -558,12 +758,14 @@ no reset pin. Synchronizer flops stay out of the scan chains.
    level      input and clock               use
    =========  ============================  ===============================================
    partition  ``rst_dfi_n`` on ``clk_dfi``  all ``clk_dfi`` logic, with a 16-cycle hold
-   partition  ``rst_par_n`` on ``clk_par``  receive registers
+   partition  ``rst_par_n`` on ``clk_par``  receive and edge registers
    partition  ``rst_par_n`` on ``clk_dfi``  rewinding the symbol queue
    top        ``rst_par_n`` on ``clk_par``  banks, fetcher, writeback, scheduler port
    top        ``rst_reg_n`` on ``clk_reg``  register block
-   top        ``rst_dfi_n`` on ``clk_dfi``  ``par_phase`` and other top ``clk_dfi`` logic
    =========  ============================  ===============================================
+
+The top has no ``clk_dfi`` logic besides the dividers, which have no reset,
+so it does not synchronize ``rst_dfi_n``.
 
 Each reset works alone. A ``clk_dfi`` reset empties the partitions and their
 queues and is carried to each bank on ``cs_reset``. A ``clk_par`` reset
@@ -579,20 +781,44 @@ controller's data path and scheduler to the north. From west to east it
 holds a 6 um edge channel, partitions 0 to 3 with 6 um channels between
 them, a 6 um channel, the top's center, a 6 um channel and partitions 4 to 7
 as mirrored (MY) copies. A 10 um top channel runs along the south edge for
-the clock trunks, resets, ``par_phase`` and scan control, and another along
-the north edge for ``cfg_*`` and ``stat_*``. No channel is wider than 12 um.
+the clock trunks, resets and scan control, and another along the north edge
+for ``cfg_*`` and ``stat_*``. No channel is wider than 12 um.
 
-All sizes in this section are the plan's estimates, derived from the cell
-area estimate in the section Estimates. They will be replaced by the figures
-of the first synthesis.
+The sizes below come from the first synthesis and placement. Figures that are
+still estimates are marked as such.
 
 Partition outline
 -----------------
 
-The partition's cell area estimate is 7,800 um². At 52 % utilization its
-core needs 7,800 / 0.52 = 15,000 um². With a core height of 138 um the core
-is 108 um wide. One micrometer on each side for boundary cells and pin access
-gives an outline of 110 x 140 um, and 7,800 / (108 x 138) = 52.3 %.
+The partition is sized from its cell area at synthesis with one decoder,
+6,388 um². Scan replaces each of its 11,975 flops (DFFHQNx1, 1.08 x 0.27 um)
+with the scan flop of the same drive (SDFHx1, 1.35 x 0.27 um), which adds
+11,975 x 0.0729 = 873 um² and gives 7,261 um². At 52 % utilization the core
+needs 7,261 / 0.52 = 13,963 um², for example 103.4 x 135 um with the height
+1.3 times the width. The floorplan counts the build's netlist the same way
+(7,263 um²) and rounds up to 500 rows (135.00 um) of 1,917 sites
+(103.52 um). The core fills the outline, so the pins sit on the core's edge
+and the top's channels alone separate the partitions. The outline is
+103.52 x 135.00 um.
+
+.. table:: Partition cell area by stage (one decoder)
+
+   ================================  ===========  ===========  ==============================
+   stage                             area, um²    utilization  source
+   ================================  ===========  ===========  ==============================
+   synthesis                         6,391        45.7 %       synthesis report, 38,080 cells
+   scan flops counted                7,263        52.0 %       floorplan log
+   global placement, timing repair   7,496        53.6 %       global placement report
+   port buffers, setup repair        7,676        54.9 %       placement report, 42,884 cells
+   clock tree                        about 100                 estimate, about 1,000 buffers
+   hold repair                       about 200                 estimate
+   total                             about 7,980  about 57 %   estimate
+   ================================  ===========  ===========  ==============================
+
+The build's synthesis gives 6,391 um² (38,080 cells), a little off the 6,388
+um² of the size table, because the RTL moved between the two runs. The clock
+tree and hold repair are not yet built, so their area is estimated. The
+floorplan check accepts 50 % to 60 %.
 
 Inside the partition the read path runs from the DFI pins (south) to the host
 pins (north) and the write encoder the other way. The decoders and the symbol
@@ -601,38 +827,40 @@ leave.
 
 .. table:: Partition pins per edge against tracks
 
-   =====  ==================================================  =====  =====  ===================  ====
-   edge   signals                                             pins   layer  tracks               use
-   =====  ==================================================  =====  =====  ===================  ====
-   south  DFI (642), clocks, resets, ``par_phase`` (5),       665    M5     110 / 0.048 = 2,291  29 %
-          scan (18)
-   north  host (578), ``cfg_*`` (5), ``stat_*`` (84)          667    M5     2,291                29 %
-   inner  own bundle and lanes out, 4 x 297                   1,188  M4     140 / 0.048 = 2,916  41 %
-   outer  lanes in, 3 x 297                                   891    M4     2,916                31 %
-   =====  ==================================================  =====  =====  ===================  ====
+   =====  ==================================================  =====  =====  ======================  ====
+   edge   signals                                             pins   layer  tracks                  use
+   =====  ==================================================  =====  =====  ======================  ====
+   south  DFI (642), clocks and resets (4), scan (17)         663    M5     103.52 / 0.048 = 2,156  31 %
+   north  host (578), ``cfg_*`` (5), ``stat_*`` (84)          667    M5     2,156                   31 %
+   inner  own bundle and lanes out, 4 x 297                   1,188  M4     135 / 0.048 = 2,812     42 %
+   outer  lanes in, 3 x 297                                   891    M4     2,812                   32 %
+   =====  ==================================================  =====  =====  ======================  ====
 
-Every second M4 track of the inner edge gives 1,458 pin sites for the 1,188
-pins. The clock pins sit in the inner third of the south edge to shorten the
-trunk to the far partitions. Supply pins are the M6 straps.
+The bundle pins sit on every second M4 track (a slot pitch of 0.096 um), so
+the 1,188 pins of the inner edge span 114 um of its 135 um. The clock pins
+sit in the inner third of the south edge to shorten the trunk to the far
+partitions. Supply pins are the M6 straps.
 
 Block outline
 -------------
 
 The block width is the sum of its parts:
-6 + 4 x 110 + 3 x 6 + 6 + 190 + 6 + 3 x 6 + 4 x 110 + 6 = 1,130 um. Its
-height is 10 + 140 + 10 = 160 um, an aspect of 7.1:1.
+6 + 4 x 103.52 + 3 x 6 + 6 + 261 + 6 + 3 x 6 + 4 x 103.52 + 6 = 1,137 um.
+Its height is 10 + 135 + 10 = 155 um, an aspect of 7.3:1. The top's floorplan
+gives 1,137.08 x 154.98 um on the site and row grid, and its check finds no
+channel wider than 10.03 um.
 
 .. table:: Block pins
 
-   ========================  ===============================================  =====  ========================
+   ========================  ===============================================  =====  ===========================
    place                     signals                                          pins   M5 tracks and use
-   ========================  ===============================================  =====  ========================
-   north, above partition n  ``host<n>_*``                                    578    2,291, 25 %
-   north center              ``sched_*`` (301), ``reg_*`` (77)                378    190 / 0.048 = 3,958, 10 %
-   south, below partition n  ``dfi<n>_*`` (642), partition n's chains (16)    658    2,291, 29 %
+   ========================  ===============================================  =====  ===========================
+   north, above partition n  ``host<n>_*``                                    578    2,156, 27 %
+   north center              ``sched_*`` (301), ``reg_*`` (77)                378    134.5 / 0.048 = 2,802, 13 %
+   south, below partition n  ``dfi<n>_*`` (642), partition n's chains (16)    658    2,156, 31 %
    south center              clocks, ``dfi_sync``, resets, scan control,      24     few
                              top chains
-   ========================  ===============================================  =====  ========================
+   ========================  ===============================================  =====  ===========================
 
 A partition's host and DFI pins lie straight below or above the block's, so
 each connection is a short M5 wire across a channel. The north channel is the
@@ -650,18 +878,21 @@ aligned. Placed beside their data macros, the tags would need
 4 x (33.25 + 14.63) = 191.5 um of width before any logic. Stacked, the four
 columns need 4 x 33.25 = 133 um.
 
-In each group the outer column faces its pins outward (R0 in the west) toward
-the partitions and the inner column faces the center (MY). The bank logic
-sits against the pin edges. The width is built as follows:
-2 x (10 um bank-logic strip + 33.25 + 2 um gap + 33.25) + 33 um center column
-= 190 um. The center column holds the inner banks' logic, the fetcher, the
-writeback buffer, the scheduler port and the register block, under the
-north-center pins. ``clock_gen`` sits at south center next to the ``clk_dfi``
-pin. A column of two banks is 2 x (46.8 + 6.0) = 105.6 um high, which leaves
-34 um of the 140 um core height for logic above and below. The SRAMs block
-M1 to M4, so the top crosses them on M5 to M7. The macros take
-8 x (1,556.1 + 87.8) = 13,150 um², and the top's cells (section Estimates)
-fill about a third of the remaining center area.
+In each group the outer column faces its pins outward toward the partitions
+and holds the banks of the farthest partitions, whose bundles have the least
+time. The inner column faces the center. The bank logic sits against the pin
+edges. The width is built as follows:
+2 x (30 um outer strip + 33.25 + 2 um gap + 33.25 + 20 um inner strip)
++ 24 um middle = 261 um. The outer strip takes the four bundles from the
+lanes and the SRAM pins on the same M4 tracks. At 10 um it used 189 % of its
+tracks, and at 30 um global routing has no overflow. The middle holds the
+fetcher, the writeback buffer, the scheduler port and the register block,
+under the north-center pins. ``clock_gen`` sits at south center next to the
+``clk_dfi`` pin. A column of two banks is 2 x (46.8 + 6.0) + 3 x 2 = 111.6 um
+high, which leaves 23.4 um of the 135 um partition height for logic above and
+below. The SRAMs block M1 to M4, so the top crosses them on M5 to M7. The
+macros take 8 x (1,556.1 + 87.8) = 13,150 um², and the top's cells
+(6,490 um² after placement) fill about a quarter of the rest of the center.
 
 Timing budgets across the partition boundary
 --------------------------------------------
@@ -686,9 +917,7 @@ record from placement on reports it. The responses take the same route
 within 2 ns. The configuration and status wires run up to about 500 um in the
 north channel. ``cfg_*`` gets 500 ps in the top and 300 ps in the partition,
 ``stat_*`` leaves a register with 200 ps in the partition and 550 ps in the
-top. ``par_phase`` gets 500 ps in the top and is captured within 100 ps of
-the partition's pin. The reset inputs go only to synchronizers and are not
-timed.
+top. The reset inputs go only to synchronizers and are not timed.
 
 Clock tree plan
 ===============
@@ -742,9 +971,10 @@ cells, and 2.4 % (16.8 mV) in the top, from the bumps to the partition pins
 and the top's cells. The SRAMs are taken at 4 mW for a 64x256 macro and 1 mW
 for a 64x28 macro.
 
-With the power estimate of 370 mW (section Estimates), the block draws about
-530 mA at 0.7 V. The outline holds 22 x 3 = 66 bump sites, 33 of them VDD,
-about 16 mA each. A partition draws about 57 mA spread over 110 x 140 um.
+With the power estimate of 320 mW (section Sizes and power), the block draws
+about 460 mA at 0.7 V. The outline holds 22 x 3 = 66 bump sites, 33 of them
+VDD, about 14 mA each. A partition draws about 49 mA spread over
+103.5 x 135 um.
 
 Test
 ====
@@ -753,56 +983,59 @@ Chains do not mix clock domains and are stitched by location after a first
 placement. Divider, reset-synchronizer and clock-mux registers stay out of
 them. Clock gates are ASAP7 ICG cells with their SE input on ``scan_en``.
 
-.. table:: Scan chains (flop counts are estimates)
+.. table:: Scan chains as stitched
 
-   =========  ======  ===========  ============
+   =========  ======  ===========  ==============
    level      chains  domain       length
-   =========  ======  ===========  ============
-   partition  7       ``clk_dfi``  about 2,270
-   partition  1       ``clk_par``  about 135
-   top        6       ``clk_par``  about 1,300
-   top        1       ``clk_reg``  about 150
-   top        1       ``clk_dfi``  about 10
-   =========  ======  ===========  ============
+   =========  ======  ===========  ==============
+   partition  7       ``clk_dfi``  1,689 to 1,690
+   partition  1       ``clk_par``  134
+   top        7       ``clk_par``  1,022 to 1,023
+   top        1       ``clk_reg``  40
+   =========  ======  ===========  ==============
 
-The longest chain shifts in 2,270 x 10 ns = 23 us at 100 MHz. The block's
+The top has no ``clk_dfi`` chain, because its only ``clk_dfi`` registers are
+the dividers. The longest chain shifts in 1,690 x 10 ns = 16.9 us at
+100 MHz. The block's
 72 chains use ``scan_in`` and ``scan_out`` bits [8n+7:8n] for partition n and
 [71:64] for the top. In the RTL the top's scan outputs are tied to 0.
 
-Estimates
-=========
-
-These are the plan's estimates. The first synthesis replaces the instance
-counts, flop counts and areas, confirms ``DECODERS`` and fixes the outline.
+Sizes and power
+===============
 
 .. table::
 
-   =========================  ==================  ==========================
-   figure                     ``subchannel``      ``sorachi_ecc`` own
-   =========================  ==================  ==========================
-   ``DECODERS``, CQ_DEPTH     2, 5                none
-   instances                  about 32,000        about 16,000, up to 28,000
-                                                  after hold repair
-   flops                      15,000 to 17,000    about 8,000
-   cell area                  7,800 um²           3,700 um², 4,400 um² after
-                                                  hold repair
-   macro area                 none                13,150 um²
-   power at full traffic      40 mW               10 mW of logic, 40 mW of
-                                                  SRAMs
-   =========================  ==================  ==========================
+   =========================  ==========================  ==========================
+   figure                     ``subchannel``              ``sorachi_ecc`` own
+   =========================  ==========================  ==========================
+   ``DECODERS``, CQ_DEPTH     1, 3                        none
+   instances                  38,110 at synthesis,        29,013 at synthesis, about
+                              42,884 after placement      41,000 after hold repair
+                                                          (estimate)
+   flops                      11,975                      7,195 in scan chains
+   cell area                  6,388 um² at synthesis,     6,490 um² after placement,
+                              7,676 um² after placement,  about 7,200 um² after hold
+                              about 7,980 um² finished    repair (estimate)
+                              (estimate)
+   SLVT instances             6.3 % after placement       3.1 % after placement
+   macro area                 none                        13,150 um²
+   power at full traffic      34 mW                       10 mW of logic, 40 mW of
+   (estimate)                                             SRAMs
+   =========================  ==========================  ==========================
 
-The power figures take about 1.5 fJ per flop and cycle for the clock and
-the data together, 16,000 x 1.5 fJ x 1 GHz = 24 mW in a partition, and about
-16 mW more for its clock tree and data path logic at full rate. The workload
+The plan counted about 26,000 instances for a partition with a three-slot
+queue and 32,000 with five slots. It left out the correction-queue slots that
+the measured occupancy needs and the inverters that ASAP7's flops bring,
+because they have only an inverted output. With one decoder the partition
+synthesizes to 38,110 cells, and its planned size is corrected to about
+38,000 instances. The function is unchanged. About 2,400 SRAM inputs need
+about five hold buffers each, which is most of the difference between the
+top's two instance counts. At most 28 % of the instances may be SLVT.
+
+The power figures take about 1.5 fJ per flop and cycle for the clock and the
+data together, 12,000 x 1.5 fJ x 1 GHz = 18 mW in a partition, and about
+16 mW more for its clock tree and data-path logic at full rate. The workload
 run's activity replaces them.
-
-The partition figure starts from about 26,000 instances and 12,000 to 14,000
-flops for a three-slot queue. The two extra slots add 2 x 1,536 flops and
-about as many mux cells, about 1,300 um². The flops dominate the partition.
-About 2,400 SRAM inputs need about five hold buffers each, which is the
-difference between the top's two instance counts. At most 28 % of the
-instances may be SLVT. If the first count is far from these figures, the plan's
-sizes are corrected, not the function.
 
 Verification
 ============
