@@ -1,0 +1,109 @@
+# Sorachi-ECC build
+#
+# Each stage of a level leaves a checkpoint in build/LEVEL/ and is run again
+# only when the content of its inputs changes: its .sum file holds their
+# hashes and is rewritten only when they differ.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+BUILD := build
+PARTITION := subchannel
+BLOCK := sorachi_ecc
+LEVELS := $(PARTITION) $(BLOCK)
+
+# RTL of each level
+subchannel_SOURCES := rtl/sorachi_pkg.sv rtl/reset_sync.sv rtl/lib/clock_gate.sv \
+	$(sort $(wildcard rtl/sc_*.sv)) rtl/subchannel.sv
+sorachi_ecc_SOURCES := rtl/sorachi_pkg.sv rtl/reset_sync.sv $(sort $(wildcard rtl/lib/*.sv)) \
+	rtl/clock_gen.sv rtl/reg_block.sv $(sort $(wildcard rtl/pc_*.sv)) rtl/subchannel.sv rtl/sorachi_ecc.sv
+subchannel_CLOCKS := clk_dfi clk_par
+
+# The partition is a hardened block at the top
+PARTITION_VIEWS := $(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef \
+	$(BUILD)/$(PARTITION)/abstract/$(PARTITION)_slow.lib
+subchannel_BOXES :=
+subchannel_BOX_LIBS :=
+sorachi_ecc_BOXES := $(PARTITION)
+sorachi_ecc_BOX_LIBS := $(BUILD)/$(PARTITION)/abstract/$(PARTITION)_slow.lib
+
+COMMON := flow/settings.tcl
+
+# Stage inputs, the stage before first
+synth_INPUTS = $($(1)_SOURCES) tools/synth.tcl $(COMMON) constraints/$(1)_func.sdc $($(1)_BOX_LIBS)
+LAYOUT_COMMON := $(COMMON) tools/checks.tcl
+VIEWS = $(if $(filter $(BLOCK),$(1)),$(PARTITION_VIEWS))
+
+floorplan_INPUTS = $(BUILD)/$(1)/synth/$(1).v flow/floorplan_$(1).tcl flow/pins.tcl $(LAYOUT_COMMON) \
+	constraints/$(1)_func.sdc $(call VIEWS,$(1))
+scan_INPUTS = $(BUILD)/$(1)/floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON) $(call VIEWS,$(1))
+pdn_INPUTS = $(BUILD)/$(1)/scan.odb flow/pdn_$(1).tcl $(LAYOUT_COMMON) $(call VIEWS,$(1))
+global_place_INPUTS = $(BUILD)/$(1)/pdn.odb flow/global_place.tcl flow/timing.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc $(call VIEWS,$(1))
+scan_stitch_INPUTS = $(BUILD)/$(1)/global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc $(call VIEWS,$(1))
+place_INPUTS = $(BUILD)/$(1)/scan_stitch.odb flow/detail_place.tcl flow/timing.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc $(call VIEWS,$(1))
+abstract_INPUTS = $(BUILD)/$(1)/place.odb flow/abstract.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc
+equivalence_INPUTS = $(BUILD)/$(1)/$(1).stitched.v $(BUILD)/$(1)/synth/$(1).v $($(1)_SOURCES) tools/equivalence.sh
+check_INPUTS = $(BUILD)/$(1)/scan_stitch.odb $(BUILD)/$(1)/scan_chains.txt flow/check_floorplan.tcl $(LAYOUT_COMMON) $(call VIEWS,$(1))
+
+# Stage recipes
+synth_RECIPE = $(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1)_func.sdc,$($(1)_BOXES),$($(1)_BOX_LIBS),$($(1)_SOURCES))
+floorplan_RECIPE = $(call layout,$(1),floorplan,flow/floorplan_$(1).tcl,$(BUILD)/$(1)/logs/floorplan.log)
+scan_RECIPE = $(call layout,$(1),scan,flow/scan_swap.tcl,$(BUILD)/$(1)/logs/scan.log)
+pdn_RECIPE = $(call layout,$(1),pdn,flow/pdn_$(1).tcl,$(BUILD)/$(1)/logs/pdn.log)
+global_place_RECIPE = $(call layout,$(1),global_place,flow/global_place.tcl,$(BUILD)/$(1)/logs/global_place.log)
+scan_stitch_RECIPE = $(call layout,$(1),scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/logs/scan_stitch.log)
+place_RECIPE = $(call layout,$(1),place,flow/detail_place.tcl,$(BUILD)/$(1)/logs/place.log)
+define abstract_RECIPE
+$(call layout,$(1),abstract,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_slow.log,CORNER=slow)
+$(call layout,$(1),abstract,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_fast.log,CORNER=fast)
+$(call layout,$(1),abstract,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_typical.log,CORNER=typical)
+endef
+equivalence_RECIPE = $(call equivalence,$(1),$(BUILD)/$(1)/equivalence,$(BUILD)/$(1)/$(1).stitched.v,$(BUILD)/$(1)/synth/stages,$($(1)_CLOCKS),$($(1)_SOURCES))
+check_RECIPE = $(call layout,$(1),check,flow/check_floorplan.tcl,$(BUILD)/$(1)/logs/check_floorplan.log)
+
+# One stage of one level: $(call stage,LEVEL,STAGE,STAGE_BEFORE)
+define stage
+$(BUILD)/$(1)/$(2).sum: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $$(call $(2)_INPUTS,$(1)); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sum
+	@echo "== $(1) $(2)"
+	@date +%s > $$@.start
+	$$(call $(2)_RECIPE,$(1))
+	@echo "$(1) $(2) $$$$(( $$$$(date +%s) - $$$$(cat $$@.start) )) s" | tee -a $(BUILD)/$(1)/times.txt
+	@rm -f $$@.start
+	@touch $$@
+endef
+
+FLOW_STAGES := synth:: floorplan:synth scan:floorplan pdn:scan global_place:pdn scan_stitch:global_place place:scan_stitch
+$(foreach level,$(LEVELS),$(foreach pair,$(FLOW_STAGES),\
+	$(eval $(call stage,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+$(eval $(call stage,$(PARTITION),abstract,place))
+$(eval $(call stage,$(PARTITION),equivalence,scan_stitch))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),check,scan_stitch)))
+
+# The top reads the partition's views
+$(BUILD)/$(BLOCK)/synth.sum: $(BUILD)/$(PARTITION)/abstract.done
+
+# Targets by stage and level
+STAGES := synth floorplan scan pdn global_place scan_stitch place
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
+	$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).done)))
+abstract-$(PARTITION): $(BUILD)/$(PARTITION)/abstract.done
+equivalence-$(PARTITION): $(BUILD)/$(PARTITION)/equivalence.done
+$(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/check.done))
+
+# Continuous integration: the partition through global placement and
+# stitching, its equivalence to the RTL and the floorplan check
+ci-flow: $(BUILD)/$(PARTITION)/equivalence.done $(BUILD)/$(PARTITION)/check.done
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+FORCE:
+
+.PHONY: FORCE ci-flow abstract-$(PARTITION) equivalence-$(PARTITION) $(foreach level,$(LEVELS),check-$(level)) \
+	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
+.DELETE_ON_ERROR:

@@ -1,0 +1,52 @@
+# Sorachi-ECC block, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+# The clock generator's multiplexers put scan_clk on all three trees.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {fakeram7_64x256/* fakeram7_64x28/*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {fakeram7_64x256/* fakeram7_64x28/*}]
+
+# Mode
+# The scan multiplexers pass scan_clk to all three trees
+set_case_analysis 1 [get_ports scan_mode]
+
+# Neighbours' drivers and loads
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set scan_clock [at_mean_arrival scan_clk]
+
+# Test ports, south edge
+# scan_en stays free, so that both the shift and the capture paths of the
+# scan flops are timed and repaired for hold.
+set_input_delay {*}$scan_clock -max 3000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_clock -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$scan_clock -max 3000 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+
+# Functional ports
+# Their values do not matter while shifting, but every path stays timed.
+set functional_inputs [get_ports -filter "direction == input" {clk_dfi dfi* host* sched_* reg_*}]
+set functional_outputs [get_ports -filter "direction == output" {dfi* host* sched_* reg_*}]
+set_input_delay {*}$scan_clock -max 3000 $functional_inputs
+set_input_delay {*}$scan_clock -min 0 $functional_inputs
+set_output_delay {*}$scan_clock -max 3000 $functional_outputs
+set_output_delay {*}$scan_clock -min 0 $functional_outputs
+
+# Resets
+# Asynchronous, as in the functional mode.
+set_input_delay {*}$scan_clock 0 [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
+set_max_delay -ignore_clock_latency 600 -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]

@@ -1,0 +1,135 @@
+# Subchannel partition, functional mode
+
+source /opt/signoff/sdc.tcl
+
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# Clocks
+create_clock -name clk_dfi -period 1000 [get_ports clk_dfi]
+create_clock -name clk_par -period 2000 [get_ports clk_par]
+set_clock_uncertainty -setup 30 [get_clocks clk_dfi]
+set_clock_uncertainty -hold 10 [get_clocks clk_dfi]
+set_clock_uncertainty -setup 60 [get_clocks clk_par]
+set_clock_uncertainty -hold 10 [get_clocks clk_par]
+
+# clk_par reaches the partition one divider stage (register and buffer) after
+# clk_dfi, and its tree here is built that much shorter, so that both clocks
+# meet at the registers of the check-symbol port.
+set divider_delay 105
+set_clock_latency -source $divider_delay [get_clocks clk_par]
+
+# Before the tree is built, the planned tree delays stand in for it. They
+# cancel the divider stage above on paths between the two clocks.
+if {!$tree_built} {
+    set_clock_latency 300 [get_clocks clk_dfi]
+    set_clock_latency [expr {300 - $divider_delay}] [get_clocks clk_par]
+}
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# Scan flops and clock gates take their functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# Neighbours' drivers and loads
+# Views for the block are written without the driver, because the timing
+# model would count it into every arc.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set dfi_clock [at_mean_arrival clk_dfi]
+set par_clock [at_mean_arrival clk_par]
+
+# The top adds its port buffer and the channel wire between a block pin and
+# the partition's pin to each of the block's budgets.
+set channel 25
+
+# DFI, south edge
+set dfi_budget [expr {400 + $channel}]
+set_input_delay {*}$dfi_clock -max $dfi_budget [get_ports {dfi_rddata* dfi_rddata_valid}]
+set_input_delay {*}$dfi_clock -min 0 [get_ports {dfi_rddata* dfi_rddata_valid}]
+set_output_delay {*}$dfi_clock -max $dfi_budget [get_ports {dfi_wrdata* dfi_wrdata_en}]
+set_output_delay {*}$dfi_clock -min 0 [get_ports {dfi_wrdata* dfi_wrdata_en}]
+
+# Host, north edge
+set host_budget [expr {450 + $channel}]
+set_input_delay {*}$dfi_clock -max $host_budget [get_ports -filter "direction == input" host_*]
+set_input_delay {*}$dfi_clock -min 0 [get_ports -filter "direction == input" host_*]
+set_output_delay {*}$dfi_clock -max $host_budget [get_ports -filter "direction == output" host_*]
+set_output_delay {*}$dfi_clock -min 0 [get_ports -filter "direction == output" host_*]
+
+# Configuration and status, north edge
+# The register block's clk_reg registers are 400 to 500 um away at the north
+# centre and are timed one clk_dfi period from these registers.
+set register_budget 600
+set_input_delay {*}$dfi_clock -max $register_budget [get_ports cfg_*]
+set_input_delay {*}$dfi_clock -min 0 [get_ports cfg_*]
+set_output_delay {*}$dfi_clock -max $register_budget [get_ports stat_*]
+set_output_delay {*}$dfi_clock -min 0 [get_ports stat_*]
+
+# Check-symbol bundles, inner and outer edges
+# Requests launch on clk_dfi and are captured on clk_par at the bank one
+# clk_dfi period later. Responses and the ready launch on clk_par at the bank.
+# The partition farthest from its bank crosses three others in their lanes,
+# so its own pins and each lane get a fixed share of the path:
+#   launch    its register to the inner pins
+#   crossing  one lane, pin to pin
+#   bank      the top's wires to or from the bank's registers
+set launch 200
+set crossing 120
+set bank 200
+set lanes 3
+set request_window [expr {1000 - 60}]
+set ready_window [expr {1000 - 30}]
+set response_window [expr {2000 - 60}]
+
+set own_requests [get_ports -filter "direction == output" cs_*]
+set_output_delay {*}$par_clock -max [expr {$request_window - $launch}] $own_requests
+set_output_delay {*}$par_clock -min 0 $own_requests
+
+set own_responses [get_ports -filter "direction == input" cs_*]
+set_input_delay {*}$par_clock -max [expr {$bank + $lanes * $crossing}] $own_responses
+set_input_delay {*}$par_clock -min 0 $own_responses
+
+for {set k 1} {$k <= $lanes} {incr k} {
+    # Requests enter at the outer edge and leave at the inner edge
+    set arrival [expr {$launch + ($k - 1) * $crossing}]
+    set_input_delay {*}$dfi_clock -max $arrival [get_ports -filter "direction == input" ftq${k}_*]
+    set_input_delay {*}$dfi_clock -min 0 [get_ports -filter "direction == input" ftq${k}_*]
+    set_output_delay {*}$par_clock -max [expr {$request_window - $crossing - $arrival}] \
+        [get_ports -filter "direction == output" ftr${k}_*]
+    set_output_delay {*}$par_clock -min 0 [get_ports -filter "direction == output" ftr${k}_*]
+
+    # Responses enter at the inner edge and leave at the outer edge
+    set arrival [expr {$bank + ($lanes - $k) * $crossing}]
+    set_input_delay {*}$par_clock -max $arrival [get_ports -filter "direction == input" ftr${k}_*]
+    set_input_delay {*}$par_clock -min 0 [get_ports -filter "direction == input" ftr${k}_*]
+    set_output_delay {*}$dfi_clock -max [expr {$ready_window - $crossing - $arrival}] \
+        [get_ports ftq${k}_req_ready]
+    set_output_delay {*}$dfi_clock -min 0 [get_ports ftq${k}_req_ready]
+    set_output_delay {*}$par_clock -max [expr {$response_window - $crossing - $arrival}] \
+        [get_ports ftq${k}_rsp_*]
+    set_output_delay {*}$par_clock -min 0 [get_ports ftq${k}_rsp_*]
+}
+
+# Test ports, south edge
+# They carry no data in this mode, and get half a period each way.
+set_input_delay {*}$dfi_clock -max 500 [get_ports scan_in*]
+set_input_delay {*}$dfi_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$dfi_clock -max 500 [get_ports scan_out*]
+set_output_delay {*}$dfi_clock -min 0 [get_ports scan_out*]
+
+# Resets
+# Both are asynchronous and only clear the first two flops of their
+# synchronizers. The bound below replaces their recovery check, and the input
+# delays only keep the ports from counting as unconstrained.
+set_input_delay {*}$dfi_clock 0 [get_ports rst_dfi_n]
+set_input_delay {*}$par_clock 0 [get_ports rst_par_n]
+set_max_delay -ignore_clock_latency 400 -from [get_ports {rst_dfi_n rst_par_n}]
+set_false_path -hold -from [get_ports {rst_dfi_n rst_par_n}]
