@@ -49,14 +49,12 @@ module pc_bank (
   logic [1:0]         beat_write;
   logic [1:0][31:0]   beat_addr;
   logic [1:0][127:0]  beat_data;
-  logic [1:0]         beat_last;
   logic [1:0]         beat_count;
   logic               beat_head;
   logic               beat_tail;
   logic               cs_reset_q;
 
   // Request register
-  logic               request_half;
   logic               request_write;
   logic [31:0]        request_addr;
   logic [127:0]       request_low;
@@ -93,7 +91,6 @@ module pc_bank (
   logic               head_write;
   logic [31:0]        head_addr;
   logic [127:0]       head_data;
-  logic               head_last;
   logic [5:0]         op_index;
   logic               tag_valid;
   logic               tag_dirty;
@@ -101,7 +98,6 @@ module pc_bank (
   logic               hit;
   logic               victim_dirty;
   logic               owe;
-  logic               write_op;
   logic               write_done;
   logic               step_done;
   logic               tag_we;
@@ -113,7 +109,7 @@ module pc_bank (
   logic               issue_request;
   logic               issue_flush;
   logic               issue_replay;
-  logic               pop_low;
+  logic               take_second;
   logic               pop;
   logic               push;
   logic               room;
@@ -158,7 +154,6 @@ module pc_bank (
   assign head_write = beat_write[beat_head];
   assign head_addr = beat_addr[beat_head];
   assign head_data = beat_data[beat_head];
-  assign head_last = beat_last[beat_head];
   assign beat_tail = beat_head ^ beat_count[0];
 
   // Compare the tag read in the previous cycle
@@ -168,7 +163,6 @@ module pc_bank (
   assign tag_value = tag_read_data[25:0];
   assign hit = tag_valid & (tag_value == request_addr[31:6]);
   assign victim_dirty = tag_valid & tag_dirty & (op_flush | ~hit);
-  assign write_op = (state == STATE_LOOKUP || state == STATE_VICTIM) && !op_flush && request_write;
 
   // Nothing is owed once the partition has signalled its reset
   assign owe = ~dropped & ~cs_reset_q;
@@ -178,6 +172,7 @@ module pc_bank (
     replay_next = replay;
     beat1_next = 1'b0;
     error_beat_next = 1'b0;
+    take_second = 1'b0;
     write_done = 1'b0;
     step_done = 1'b0;
     tag_we = 1'b0;
@@ -219,14 +214,21 @@ module pc_bank (
             state_next = STATE_IDLE;
           end
         end else if (request_write) begin
-          if (victim_dirty) begin
-            state_next = STATE_VICTIM;
-          end else begin
-            tag_we = 1'b1;
-            tag_write_data = {1'b1, 1'b1, request_addr[31:6]};
-            data_we = 1'b1;
-            write_done = 1'b1;
-            dirty_up = ~(tag_valid & tag_dirty);
+          // Wait here for the second beat, or drop the half entry on cs_reset
+          if (head_valid && !cs_reset_q) begin
+            take_second = 1'b1;
+            if (victim_dirty) begin
+              state_next = STATE_VICTIM;
+            end else begin
+              tag_we = 1'b1;
+              tag_write_data = {1'b1, 1'b1, request_addr[31:6]};
+              data_we = 1'b1;
+              data_write_data = {head_data, request_low};
+              write_done = 1'b1;
+              dirty_up = ~(tag_valid & tag_dirty);
+              state_next = STATE_IDLE;
+            end
+          end else if (cs_reset_q) begin
             state_next = STATE_IDLE;
           end
         end else if (hit) begin
@@ -304,7 +306,9 @@ module pc_bank (
   end
 
   // Issue the next operation of the stream
-  assign request_avail = head_valid & head_last & ~cs_reset_q;
+  // A write entry is looked up with its first beat, which carries the address,
+  // so that the tag compare is done by the time the second beat arrives.
+  assign request_avail = head_valid & ~cs_reset_q;
 
   always_comb begin
     issue_request = 1'b0;
@@ -340,9 +344,8 @@ module pc_bank (
   assign data_write = data_we;
   assign data_address = data_we ? write_index : read_index;
 
-  // Take beat 0 of a write once the request register's low half is free
-  assign pop_low = head_valid & head_write & ~head_last & ~request_half & ~cs_reset_q & (~write_op | write_done);
-  assign pop = pop_low | issue_request;
+  // Take the head at each issue and at a write's second beat
+  assign pop = issue_request | take_second;
   assign push = cs_req_valid & cs_req_ready;
 
   // Offer a beat only if the queue can also take one already in flight
@@ -372,12 +375,12 @@ module pc_bank (
 
   // Load the bundle straight into the queue, enabled by cs_req_ready alone,
   // because the path from the far partitions leaves little time at this end.
+  // cs_req_last is not kept, because each kind has a fixed number of beats.
   always_ff @(posedge clk) begin
     if (cs_req_ready) begin
       beat_write[beat_tail] <= cs_req_write;
       beat_addr[beat_tail] <= cs_req_addr;
       beat_data[beat_tail] <= cs_req_data;
-      beat_last[beat_tail] <= cs_req_last;
     end
   end
 
@@ -403,23 +406,13 @@ module pc_bank (
 
   // Request register
   always_ff @(posedge clk) begin
-    if (pop_low) begin
-      request_low <= head_data;
-    end
     if (issue_request) begin
       request_write <= head_write;
       request_addr <= head_addr;
-      request_high <= head_data;
+      request_low <= head_data;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset || cs_reset_q) begin
-      request_half <= 1'b0;
-    end else if (pop_low) begin
-      request_half <= 1'b1;
-    end else if (issue_request) begin
-      request_half <= 1'b0;
+    if (take_second) begin
+      request_high <= head_data;
     end
   end
 

@@ -1,6 +1,7 @@
 // Register block
 
 module reg_block (
+  input  logic             clk_dfi,
   input  logic             clk_reg,
   input  logic             reset,
   input  logic             clk_par,
@@ -49,6 +50,13 @@ module reg_block (
   logic        dirty_previous;
   logic        par_reset_previous;
   logic [1:0]  dirty_lost_event;
+  logic [7:0][15:0] stat_corrected_q;
+  logic [7:0][15:0] stat_uncorrectable_q;
+  logic [7:0][15:0] stat_retry_q;
+  logic [7:0][15:0] stat_protocol_error_q;
+  logic [7:0][15:0] stat_failed_device_q;
+  logic [7:0][2:0]  stat_last_device_q;
+  logic [7:0]       stat_protocol_sticky_q;
 
   // Accept a held request once
   assign access = reg_req & ~reg_ack;
@@ -109,17 +117,29 @@ module reg_block (
     end
   end
 
+  // Register the partitions' statistics where their wires arrive
+  // The copies lag the partitions by one clk_dfi cycle, which no register read can tell.
+  always_ff @(posedge clk_dfi) begin
+    stat_corrected_q       <= stat_corrected;
+    stat_uncorrectable_q   <= stat_uncorrectable;
+    stat_retry_q           <= stat_retry;
+    stat_protocol_error_q  <= stat_protocol_error;
+    stat_failed_device_q   <= stat_failed_device;
+    stat_last_device_q     <= stat_last_device;
+    stat_protocol_sticky_q <= stat_protocol_sticky;
+  end
+
   // Select a counter
   assign partition = reg_addr[5:3];
 
   always_comb begin
     case (reg_addr[2:0])
-      3'd0:    counter_value = {16'd0, stat_corrected[partition]};
-      3'd1:    counter_value = {16'd0, stat_uncorrectable[partition]};
-      3'd2:    counter_value = {16'd0, stat_retry[partition]};
-      3'd3:    counter_value = {16'd0, stat_protocol_error[partition]};
-      3'd4:    counter_value = {16'd0, stat_failed_device[partition]};
-      3'd5:    counter_value = {29'd0, stat_last_device[partition]};
+      3'd0:    counter_value = {16'd0, stat_corrected_q[partition]};
+      3'd1:    counter_value = {16'd0, stat_uncorrectable_q[partition]};
+      3'd2:    counter_value = {16'd0, stat_retry_q[partition]};
+      3'd3:    counter_value = {16'd0, stat_protocol_error_q[partition]};
+      3'd4:    counter_value = {16'd0, stat_failed_device_q[partition]};
+      3'd5:    counter_value = {29'd0, stat_last_device_q[partition]};
       default: counter_value = 32'd0;
     endcase
   end
@@ -134,7 +154,7 @@ module reg_block (
     end else if (reg_addr == ADDRESS_CONTROL) begin
       read_value = {23'd0, flush_active, 4'd0, cfg_read_lead};
     end else if (reg_addr == ADDRESS_STATUS) begin
-      read_value = {16'd0, stat_protocol_sticky, 7'd0, dirty_lost};
+      read_value = {16'd0, stat_protocol_sticky_q, 7'd0, dirty_lost};
     end else if (reg_addr[9:6] == COUNTER_PAGE) begin
       read_value = counter_value;
     end

@@ -12,7 +12,7 @@ module sc_symbol_port #(
   input  logic         entry_valid,
   input  logic [31:0]  entry_addr,
   input  logic [7:0]   entry_tag,
-  input  logic [255:0] entry_data,
+  input  logic [127:0] entry_beat,
   input  logic         read_valid,
   input  logic [31:0]  read_addr,
   input  logic [2:0]   read_slot,
@@ -44,17 +44,12 @@ module sc_symbol_port #(
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
+  // Round the order ring up to a power of two, so that its pointers wrap by
+  // themselves and never select past its end
+  localparam int RING_ENTRIES = 1 << POINTER_WIDTH;
+
   typedef logic [POINTER_WIDTH-1:0] pointer_t;
   typedef logic [COUNT_WIDTH-1:0] count_t;
-
-  function automatic pointer_t advance(input pointer_t pointer, input int steps);
-    int sum;
-    sum = int'(pointer) + steps;
-    if (sum >= DEPTH) begin
-      sum = sum - DEPTH;
-    end
-    return pointer_t'(sum);
-  endfunction
 
   // Register the bank's side on clk_par
   logic         accepted_par;
@@ -109,8 +104,8 @@ module sc_symbol_port #(
   end
 
   // Order queue
-  logic       order_write [DEPTH];
-  logic [2:0] order_index [DEPTH];
+  logic       order_write [RING_ENTRIES];
+  logic [2:0] order_index [RING_ENTRIES];
   pointer_t   head;
   pointer_t   tail;
   count_t     count;
@@ -201,7 +196,7 @@ module sc_symbol_port #(
 
   assign push_write    = entry_valid && store_count != 3'(WRITE_ENTRIES);
   assign push_read     = read_valid;
-  assign read_position = push_write ? advance(tail, 1) : tail;
+  assign read_position = push_write ? tail + 1'b1 : tail;
 
   always_ff @(posedge clk_dfi) begin
     if (reset) begin
@@ -212,8 +207,26 @@ module sc_symbol_port #(
   end
 
   // Store write entries
+  // The second half of an entry comes in the cycle after its push, and it is
+  // stored before the first beat can have been accepted by the bank.
+  logic       high_valid;
+  logic [1:0] high_index;
+
+  always_ff @(posedge clk_dfi) begin
+    if (reset) begin
+      high_valid <= 1'b0;
+    end else begin
+      high_valid <= push_write;
+    end
+  end
+
+  always_ff @(posedge clk_dfi) begin
+    high_index <= store_next;
+  end
+
   for (genvar i = 0; i < WRITE_ENTRIES; i++) begin : g_store
     logic store_clock;
+    logic store_high_clock;
 
     clock_gate u_store_gate (
       .clk         (clk_dfi),
@@ -222,17 +235,29 @@ module sc_symbol_port #(
       .gated_clk   (store_clock)
     );
 
-    logic [255:0] data;
+    clock_gate u_store_high_gate (
+      .clk         (clk_dfi),
+      .enable      (high_valid && high_index == 2'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (store_high_clock)
+    );
+
+    logic [127:0] low;
+    logic [127:0] high;
     logic [31:0]  addr;
     logic [7:0]   tag;
 
     always_ff @(posedge store_clock) begin
-      data <= entry_data;
+      low  <= entry_beat;
       addr <= entry_addr;
       tag  <= entry_tag;
     end
 
-    assign store_data[i] = data;
+    always_ff @(posedge store_high_clock) begin
+      high <= entry_beat;
+    end
+
+    assign store_data[i] = {high, low};
     assign store_addr[i] = addr;
     assign store_tag[i]  = tag;
   end
@@ -273,7 +298,7 @@ module sc_symbol_port #(
   // Append to the order queue
   // A write entry and an entry read created in one cycle go in that order.
   always_ff @(posedge clk_dfi) begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < RING_ENTRIES; i++) begin
       if (push_write && tail == pointer_t'(i)) begin
         order_write[i] <= 1'b1;
         order_index[i] <= {1'b0, store_next};
@@ -291,8 +316,8 @@ module sc_symbol_port #(
       tail  <= '0;
       count <= '0;
     end else begin
-      head  <= advance(head, int'(pop));
-      tail  <= advance(tail, int'(push_write) + int'(push_read));
+      head  <= head + pointer_t'(pop);
+      tail  <= tail + pointer_t'(push_write) + pointer_t'(push_read);
       count <= count + count_t'(push_write) + count_t'(push_read) - count_t'(pop);
     end
   end
@@ -304,12 +329,25 @@ module sc_symbol_port #(
   logic         send_write;
   logic [2:0]   send_index;
   logic         send_available;
+  logic [31:0]  read_store_selected;
   logic [31:0]  send_addr;
   logic [127:0] send_data;
   logic         send_last;
 
-  assign send_write     = order_write[send_pointer];
-  assign send_index     = order_index[send_pointer];
+  assign send_write = order_write[send_pointer];
+  assign send_index = order_index[send_pointer];
+
+  // Select the read address with a guard, as the slot number is wider than
+  // the read store
+  always_comb begin
+    read_store_selected = '0;
+    for (int i = 0; i < READ_SLOTS; i++) begin
+      if (send_index == 3'(i)) begin
+        read_store_selected = read_store_addr[i];
+      end
+    end
+  end
+
   assign send_available = unsent != '0;
 
   always_comb begin
@@ -322,7 +360,7 @@ module sc_symbol_port #(
         send_data = store_data[send_index[1:0]][127:0];
       end
     end else begin
-      send_addr = read_store_addr[send_index];
+      send_addr = read_store_selected;
       send_last = 1'b1;
       send_data = '0;
     end
@@ -370,7 +408,7 @@ module sc_symbol_port #(
       send_second  <= 1'b0;
       unsent       <= count + count_t'(push_write) + count_t'(push_read);
     end else begin
-      send_pointer <= advance(send_pointer, int'(send_finish));
+      send_pointer <= send_pointer + pointer_t'(send_finish);
       unsent       <= unsent + count_t'(push_write) + count_t'(push_read) - count_t'(send_finish);
       if (send_step) begin
         send_second <= send_write && !send_second;
@@ -378,24 +416,30 @@ module sc_symbol_port #(
     end
   end
 
-  // Queue bank acknowledgements behind page acknowledgements
+  // Pass a bank acknowledgement straight on, or queue it behind a page
+  // acknowledgement or an older bank acknowledgement
   // Bank acknowledgements come at most every other cycle and page
   // acknowledgements at most every fourth, so two entries never fill.
   logic [1:0] wack_count;
   logic [7:0] wack_tag [2];
   logic       wack_pop;
+  logic       wack_push;
   logic       wack_position;
+  logic [1:0] store_oldest;
   logic [7:0] ack_tag;
 
-  assign ack_tag       = store_tag[head_index[1:0]];
+  // Take the tag from the oldest stored write, which is the one acknowledged
+  assign store_oldest  = store_next - store_count[1:0];
+  assign ack_tag       = store_tag[store_oldest];
   assign wack_pop      = wack_count != 2'd0 && !page_ack_valid;
+  assign wack_push     = ack_done && (page_ack_valid || wack_count != 2'd0);
   assign wack_position = wack_count - 2'(wack_pop) != 2'd0;
 
   always_ff @(posedge clk_dfi) begin
     if (reset) begin
       wack_count <= 2'd0;
     end else begin
-      wack_count <= wack_count + 2'(ack_done) - 2'(wack_pop);
+      wack_count <= wack_count + 2'(wack_push) - 2'(wack_pop);
     end
   end
 
@@ -403,12 +447,21 @@ module sc_symbol_port #(
     if (wack_pop) begin
       wack_tag[0] <= wack_tag[1];
     end
-    if (ack_done) begin
+    if (wack_push) begin
       wack_tag[wack_position] <= ack_tag;
     end
   end
 
-  assign host_wack_valid = page_ack_valid || wack_count != 2'd0;
-  assign host_wack_tag   = page_ack_valid ? page_ack_tag : wack_tag[0];
+  always_comb begin
+    if (page_ack_valid) begin
+      host_wack_tag = page_ack_tag;
+    end else if (wack_count != 2'd0) begin
+      host_wack_tag = wack_tag[0];
+    end else begin
+      host_wack_tag = ack_tag;
+    end
+  end
+
+  assign host_wack_valid = page_ack_valid || wack_count != 2'd0 || ack_done;
 
 endmodule

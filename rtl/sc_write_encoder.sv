@@ -15,7 +15,7 @@ module sc_write_encoder
   output logic         entry_valid,
   output logic [31:0]  entry_addr,
   output logic [7:0]   entry_tag,
-  output logic [255:0] entry_data,
+  output logic [127:0] entry_beat,
   output logic         page_ack_valid,
   output logic [7:0]   page_ack_tag,
   output logic         write_error
@@ -47,6 +47,16 @@ module sc_write_encoder
     beat_data <= req_data;
   end
 
+  // Compare each transfer with the one before it
+  // Within an open write the one before carries the write's kind, tag and
+  // address, so this stands for a compare with the write registers, and
+  // entry_valid comes from flops rather than from a 42-bit compare.
+  logic beat_matches;
+
+  always_ff @(posedge clk) begin
+    beat_matches <= req_kind == beat_kind && req_tag == beat_tag && req_addr == beat_addr;
+  end
+
   // Classify the registered transfer
   logic       write_open;
   logic [1:0] write_next_beat;
@@ -54,7 +64,6 @@ module sc_write_encoder
   logic [7:0] write_tag;
   logic [31:0] write_addr;
   logic       beat_is_write;
-  logic       beat_matches;
   logic       beat_continues;
   logic       beat_starts;
   logic       beat_breaks;
@@ -62,7 +71,6 @@ module sc_write_encoder
   logic       write_complete;
 
   assign beat_is_write  = beat_fire && (beat_kind == KIND_WRITE || beat_kind == KIND_PAGE_WRITE);
-  assign beat_matches   = beat_kind == write_kind && beat_tag == write_tag && beat_addr == write_addr;
   assign beat_continues = write_open && beat_is_write && beat_matches;
   assign beat_starts    = beat_is_write && !beat_continues;
   assign beat_breaks    = write_open && !beat_continues;
@@ -195,34 +203,21 @@ module sc_write_encoder
     end
   end
 
-  // Collect the entry
-  logic [127:0] entry_low;
-
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < BEATS; t++) begin
-      entry_low[16*t +: 8]     <= check[t][2];
-      entry_low[16*t + 8 +: 8] <= check[t][3];
-    end
-  end
-
+  // Pass the entry on a half at a time
+  // Codewords 0..7 are complete a cycle before codewords 8..15, so entry_beat
+  // carries bytes 0..15 in the entry_valid cycle and bytes 16..31 in the
+  // cycle after, and the first request beat need not wait for the second.
   always_comb begin
-    entry_data[127:0] = entry_low;
     for (int t = 0; t < BEATS; t++) begin
-      entry_data[128 + 16*t +: 8]     = check[t][2];
-      entry_data[128 + 16*t + 8 +: 8] = check[t][3];
+      entry_beat[16*t +: 8]     = check[t][2];
+      entry_beat[16*t + 8 +: 8] = check[t][3];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_valid <= 1'b0;
-    end else begin
-      entry_valid <= write_complete && write_kind == KIND_WRITE;
-    end
-  end
+  assign entry_valid = write_complete && write_kind == KIND_WRITE;
 
-  // The write registers change only when the next write's first beat is seen,
-  // which is one cycle after entry_valid at the earliest.
+  // The write registers hold until the next write's first beat is seen, at
+  // least one cycle after entry_valid.
   assign entry_addr = write_addr;
   assign entry_tag  = write_tag;
 

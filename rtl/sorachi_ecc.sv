@@ -1655,6 +1655,7 @@ module sorachi_ecc (
 
   // Registers
   reg_block u_reg_block (
+    .clk_dfi                (clk_dfi_tree),
     .clk_reg                (clk_reg),
     .reset                  (reset_reg),
     .clk_par                (clk_par),

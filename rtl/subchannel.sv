@@ -188,7 +188,7 @@ module subchannel #(
   logic         entry_valid;
   logic [31:0]  entry_addr;
   logic [7:0]   entry_tag;
-  logic [255:0] entry_data;
+  logic [127:0] entry_beat;
   logic         page_ack_valid;
   logic [7:0]   page_ack_tag;
   logic         write_error;
@@ -206,7 +206,7 @@ module subchannel #(
     .entry_valid    (entry_valid),
     .entry_addr     (entry_addr),
     .entry_tag      (entry_tag),
-    .entry_data     (entry_data),
+    .entry_beat     (entry_beat),
     .page_ack_valid (page_ack_valid),
     .page_ack_tag   (page_ack_tag),
     .write_error    (write_error)
@@ -321,7 +321,7 @@ module subchannel #(
     .entry_valid     (entry_valid),
     .entry_addr      (entry_addr),
     .entry_tag       (entry_tag),
-    .entry_data      (entry_data),
+    .entry_beat      (entry_beat),
     .read_valid      (read_valid),
     .read_addr       (read_addr),
     .read_slot       (read_slot),

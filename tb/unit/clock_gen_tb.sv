@@ -10,11 +10,9 @@ module clock_gen_tb;
   logic scan_clk;
   logic scan_mode;
   logic dfi_sync;
-  logic reset_dfi;
   logic clk_dfi_tree;
   logic clk_par;
   logic clk_reg;
-  logic par_phase;
 
   int errors;
   int cycle;
@@ -25,11 +23,9 @@ module clock_gen_tb;
     .scan_clk     (scan_clk),
     .scan_mode    (scan_mode),
     .dfi_sync     (dfi_sync),
-    .reset_dfi    (reset_dfi),
     .clk_dfi_tree (clk_dfi_tree),
     .clk_par      (clk_par),
-    .clk_reg      (clk_reg),
-    .par_phase    (par_phase)
+    .clk_reg      (clk_reg)
   );
 
   // Generate the clocks
@@ -61,7 +57,6 @@ module clock_gen_tb;
   logic par_previous;
   logic reg_previous;
   logic sync_previous;
-  logic reset_previous;
   int   par_expected_rise;
   int   reg_expected_rise;
   int   reg_rise_count;
@@ -87,7 +82,7 @@ module clock_gen_tb;
     end
 
     if (checking) begin
-      if ($isunknown({clk_par, clk_reg, par_phase, clk_dfi_tree})) begin
+      if ($isunknown({clk_par, clk_reg, clk_dfi_tree})) begin
         fail("unknown clock output after the first dfi_sync");
       end
 
@@ -129,19 +124,11 @@ module clock_gen_tb;
         end
       end
 
-      if (reset_previous === 1'b1) begin
-        if (par_phase !== 1'b0) begin
-          fail("par_phase set during reset");
-        end
-      end else if (par_phase !== par_rose) begin
-        fail($sformatf("par_phase %b but clk_par rising edge %b", par_phase, par_rose));
-      end
     end
 
     par_previous = clk_par;
     reg_previous = clk_reg;
     sync_previous = dfi_sync;
-    reset_previous = reset_dfi;
   end
 
   // Assert the shortest periods and phases of the divided clocks
@@ -229,7 +216,6 @@ module clock_gen_tb;
     checking = 1'b0;
     scan_mode = 1'b0;
     dfi_sync = 1'b0;
-    reset_dfi = 1'b1;
 
     // Start without dfi_sync
     $display("clock_gen_tb: start, dividers before the first dfi_sync");
@@ -244,10 +230,7 @@ module clock_gen_tb;
     // Resolve the dividers with the first pulse
     pulse(1);
     checking = 1'b1;
-    wait_cycles(6);
-    #(HALF_DFI / 4);
-    reset_dfi = 1'b0;
-    wait_cycles(12);
+    wait_cycles(18);
     $display("clock_gen_tb: first pulse resolved the dividers, errors %0d", errors);
 
     // Pulse at every clk_reg count, one to three cycles long
@@ -286,16 +269,6 @@ module clock_gen_tb;
     wait_cycles(10);
     $display("clock_gen_tb: random pulses done, shortest periods clk_par %0d ns, clk_reg %0d ns, errors %0d",
              par_shortest, reg_shortest, errors);
-
-    // Reset the clk_dfi domain alone
-    @(posedge clk_dfi);
-    #(HALF_DFI / 4);
-    reset_dfi = 1'b1;
-    wait_cycles(5);
-    #(HALF_DFI / 4);
-    reset_dfi = 1'b0;
-    wait_cycles(10);
-    $display("clock_gen_tb: reset done, errors %0d", errors);
 
     // Switch to the scan clock
     checking = 1'b0;

@@ -544,7 +544,7 @@ module pc_bank_tb;
       seen_dropped += int'(u_bank.dropped);
       seen_replay += int'(u_bank.replay);
       seen_queue_full += int'(u_bank.beat_count == 2'd2);
-      seen_half_during_fetch += int'(u_bank.request_half && bank_fetch_valid);
+      seen_half_during_fetch += int'(u_bank.head_valid && u_bank.head_write && bank_fetch_valid);
     end
   end
 
@@ -1139,8 +1139,10 @@ module pc_bank_tb;
     end
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (tests_failed != 0 || errors != 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "pc_bank_tb: %0d errors", errors);
     end
+    $display("BENCH PASS");
     $finish;
   end
 

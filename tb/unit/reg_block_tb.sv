@@ -7,6 +7,7 @@ module reg_block_tb;
   localparam int SETTLE = 200;
   localparam int FLUSH_CYCLES = 20;
 
+  logic             clk_dfi;
   logic             clk_reg;
   logic             clk_par;
   logic             reset;
@@ -38,6 +39,7 @@ module reg_block_tb;
   int stat_clear_cycles;
 
   reg_block u_dut (
+    .clk_dfi                (clk_dfi),
     .clk_reg                (clk_reg),
     .reset                  (reset),
     .clk_par                (clk_par),
@@ -63,7 +65,12 @@ module reg_block_tb;
     .bank_writeback_pending (bank_writeback_pending)
   );
 
-  // Generate clk_par and clk_reg with aligned rising edges
+  // Generate clk_dfi, clk_par and clk_reg with aligned rising edges
+  initial begin
+    clk_dfi = 1'b0;
+    forever #(HALF_PAR / 2) clk_dfi = ~clk_dfi;
+  end
+
   initial begin
     clk_par = 1'b0;
     forever #(HALF_PAR) clk_par = ~clk_par;

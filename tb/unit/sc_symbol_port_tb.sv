@@ -23,7 +23,7 @@ module sc_symbol_port_tb;
   logic entry_valid = 1'b0;
   logic [31:0] entry_addr = '0;
   logic [7:0] entry_tag = '0;
-  logic [255:0] entry_data = '0;
+  logic [127:0] entry_beat = '0;
   logic read_valid = 1'b0;
   logic [31:0] read_addr = '0;
   logic [2:0] read_slot = '0;
@@ -61,7 +61,7 @@ module sc_symbol_port_tb;
     .entry_valid     (entry_valid),
     .entry_addr      (entry_addr),
     .entry_tag       (entry_tag),
-    .entry_data      (entry_data),
+    .entry_beat      (entry_beat),
     .read_valid      (read_valid),
     .read_addr       (read_addr),
     .read_slot       (read_slot),
@@ -426,12 +426,17 @@ module sc_symbol_port_tb;
     return value;
   endfunction
 
-  // Create a write entry in this cycle
+  // Create a write entry in this cycle, its second half following in the next
+  logic [255:0] entry_data;
+  bit entry_high_due = 1'b0;
+
   task automatic create_write(input bit over_credit);
     entry_valid = 1'b1;
     entry_addr = pick_addr();
     entry_tag = next_tag;
     entry_data = random_entry();
+    entry_beat = entry_data[127:0];
+    entry_high_due = 1'b1;
     next_tag++;
     last_entry_cycle = cycle;
     if (over_credit) begin
@@ -488,7 +493,8 @@ module sc_symbol_port_tb;
     entry_valid = 1'b0;
     read_valid = 1'b0;
     page_ack_valid = 1'b0;
-    entry_data = random_entry();
+    entry_beat = entry_high_due ? entry_data[255:128] : {$urandom, $urandom, $urandom, $urandom};
+    entry_high_due = 1'b0;
     read_slot = 3'($urandom);
   endtask
 

@@ -24,7 +24,7 @@ module sc_write_encoder_tb;
   logic entry_valid;
   logic [31:0] entry_addr;
   logic [7:0] entry_tag;
-  logic [255:0] entry_data;
+  logic [127:0] entry_beat;
   logic page_ack_valid;
   logic [7:0] page_ack_tag;
   logic write_error;
@@ -42,7 +42,7 @@ module sc_write_encoder_tb;
     .entry_valid    (entry_valid),
     .entry_addr     (entry_addr),
     .entry_tag      (entry_tag),
-    .entry_data     (entry_data),
+    .entry_beat     (entry_beat),
     .page_ack_valid (page_ack_valid),
     .page_ack_tag   (page_ack_tag),
     .write_error    (write_error)
@@ -79,6 +79,7 @@ module sc_write_encoder_tb;
   int expect_dfi_write [int];
   int expect_dfi_beat [int];
   int expect_entry [int];
+  int entry_high_id = -1;
   int expect_page [int];
   bit expect_error [int];
 
@@ -170,12 +171,19 @@ module sc_write_encoder_tb;
       end
     end
 
+    // The entry's second half follows in the cycle after entry_valid
+    if (entry_high_id >= 0) begin
+      write_entry[entry_high_id][255:128] = entry_beat;
+      entry_high_id = -1;
+    end
+
     if (entry_valid === 1'b1) begin
       if (!expect_entry.exists(cycle)) begin
         report_error("entry_valid with no data write due");
       end else begin
         automatic int id = expect_entry[cycle];
-        write_entry[id] = entry_data;
+        write_entry[id][127:0] = entry_beat;
+        entry_high_id = id;
         if (entry_addr !== write_addr[id] || entry_tag !== write_tag[id]) begin
           report_error($sformatf("write %0d entry addr %h tag %h", id, entry_addr, entry_tag));
         end
@@ -282,7 +290,7 @@ module sc_write_encoder_tb;
       expect_dfi_beat[last_cycle + 2 + p] = p;
     end
     if (kind == KIND_WRITE) begin
-      expect_entry[last_cycle + 2] = id;
+      expect_entry[last_cycle + 1] = id;
     end else begin
       expect_page[last_cycle + 5] = id;
     end
