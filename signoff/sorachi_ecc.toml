@@ -1,0 +1,58 @@
+include = "signoff/sorachi_ecc.limits.toml"
+design = "design.json"
+patience = 4
+
+related_clocks = [["clk_dfi", "clk_par", "clk_reg"]]
+
+[files]
+synth = "build/sorachi_ecc/synth/sorachi_ecc.v"
+def = "build/sorachi_ecc/final.def"
+gds = "build/sorachi_ecc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sorachi_ecc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sorachi_ecc_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "subchannel"
+lef = "build/subchannel/abstract/subchannel.lef"
+gds = "build/subchannel/final.gds"
+lib = { slow = "build/subchannel/abstract/subchannel_slow.lib", typical = "build/subchannel/abstract/subchannel_typical.lib", fast = "build/subchannel/abstract/subchannel_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfi_n", "rst_par_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each domain's asynchronous reset input, synchronized locally"
+
+# Test ports, south edge, idle in the functional mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Every port in scan shift, on the 10 ns scan clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
