@@ -286,12 +286,33 @@ Model checking.
      - ``+test=misuse`` for single expiries. The loss of a fifth answer is
        not exercised.
    * - IR-7
-     - A data write's entry is queued at w+2 and the bank acknowledges with
-       its write, so the acknowledgement comes in w+14 or w+15 and a credit
-       returns 17 or 18 cycles after it was spent. Four credits need 16 for
-       one write every four cycles, so a stream of data writes alone with
-       hitting entries reaches about 28 GB/s.
+     - A data write's entry was queued at w+2, the bank issued its lookup
+       only once beat 1 was in, and a bank acknowledgement always passed
+       through a queue. A credit came back later than the 16 cycles in
+       which four credits carry one write every four cycles, so a stream of
+       data writes alone with hitting entries fell below the line-pair
+       rate. Mixed traffic hid it because reads spend no credit.
      - serious
-     - None yet. The loop must lose two cycles. Mixed traffic holds the
-       line-pair rate because reads spend no credit.
-     - ``+test=workload`` mixes reads and writes and does not show it
+     - The encoder hands over the entry's first half in w+1 and the port
+       stores the second half a cycle later. The bank looks a write entry
+       up with beat 0 and writes it with beat 1. A bank acknowledgement
+       goes straight to ``host_wack`` when nothing waits.
+     - ``tb/unit/write_credit_tb.sv`` (loop at most 14 cycles, stream at
+       least 32 GB/s), ``+test=workload`` (data writes alone on
+       subchannels 0 and 7), cycle-level model (P2, P7)
+
+The write-credit unit bench and the workload run measured IR-7 before and
+after the change. On the earlier RTL the unit bench fails and the workload's
+``subchannel_gbps`` falls below its target.
+
+.. table:: Write credit loop, before and after the IR-7 change
+
+   ===============================================  ==========  ==========
+   figure                                           before      after
+   ===============================================  ==========  ==========
+   acknowledgement, ``clk_par`` edge at w           w+15        w+10
+   acknowledgement, ``clk_par`` edge at w+1         w+14        w+11
+   loop from the first beat to ``host_wack``        17 or 18    13 or 14
+   stream of data writes alone, GB/s                28.49       32.00
+   block bench, lowest partition's rate, GB/s       28.48       32.00
+   ===============================================  ==========  ==========

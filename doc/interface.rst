@@ -180,9 +180,11 @@ the ECC device filled in. Back-to-back writes give a continuous DFI write
 stream. You issue the DRAM write command so that the PHY expects its data at
 w+2.
 
-A data write's ECC-page entry is queued toward the bank in cycle w+2, and its
-acknowledgement follows the bank's write, in cycle w+14 or w+15 at the
-earliest. The acknowledgement of an ECC-page write is in cycle w+5.
+A data write's ECC-page entry is queued toward the bank from cycle w+1, and
+its acknowledgement follows the bank's write, in cycle w+10 or w+11 at the
+earliest (by the ``clk_par`` phase). Credits therefore come back in time for
+back-to-back data writes while their entries hit. The acknowledgement of an
+ECC-page write is in cycle w+5.
 
 ``host<n>_wack_valid`` carries one acknowledgement per cycle. When two meet,
 one waits in a small queue and their order is free.

@@ -156,7 +156,7 @@ run on ``clk_par``.
    * - ``sc_write_encoder``
      - takes the four host beats of a write, forms the four check symbols
        of its 16 codewords and drives the four DFI cycles. A data write
-       hands its 256-bit entry to the symbol port.
+       hands its entry to the symbol port in two halves.
    * - ``sc_read_path``
      - binds DFI pairs to read descriptors, checks the 16 codewords of each
        pair with T_0 and T_1, returns a clean pair in four host beats from a
@@ -202,8 +202,9 @@ those of codewords 8 to 15 one cycle later from beats 3 and 1.
    w-3 to w    beats 0 to 3 accepted
    w           checks of codewords 0 to 7
    w+1         checks of codewords 8 to 15, write committed, pair cycle 0
-               formed with the ECC device filled in
-   w+2         entry of a data write handed to the symbol port
+               formed with the ECC device filled in, entry bytes 0 to 15 of
+               a data write handed to the symbol port
+   w+2         entry bytes 16 to 31 handed to the symbol port
    w+2 to w+5  pair cycles 0 to 3 on ``dfi_wrdata``
    w+5         acknowledgement of an ECC-page write
    ==========  ===============================================================
@@ -364,11 +365,14 @@ Symbol port
 -----------
 
 The symbol port keeps one in-order queue of write entries and entry reads in
-the order they were created. Its order ring has 4 + CQ_DEPTH places, each a
-write flag and a 3-bit index. A write entry points into a store of four
-296-bit entries (entry, address and tag), one for each write credit, and an
-entry read points to its correction slot, whose pair address the port keeps.
-A read push therefore always finds room. A write entry and an entry read
+the order they were created. Its order ring has 4 + CQ_DEPTH places rounded
+up to a power of two (eight as built), so its pointers wrap by themselves.
+Each place holds a write flag and a 3-bit index. A write entry points into a
+store of four 296-bit entries (entry, address and tag), one for each write
+credit, and an entry read points to its correction slot, whose pair address
+the port keeps. A read push therefore always finds room. The store takes an
+entry's first half with the push and its second half in the next cycle,
+before the bank can have taken beat 0. A write entry and an entry read
 created in one cycle are queued write first. A data write that finds four
 write entries in use is dropped from the queue (its DFI write still goes out).
 A request leaves the queue only when its whole response has arrived.
@@ -384,23 +388,34 @@ per ``clk_par`` cycle. The comparison is an ordinary timed path of 1 ns from
 An entry reaches the correction queue as a one-cycle pulse once both beats
 are in.
 
-``host_wack`` gives an ECC-page acknowledgement from the encoder first when
-both meet. Bank acknowledgements wait in a queue of two, which never fills,
-because they come at most every other cycle and page acknowledgements at most
-every fourth.
+A bank acknowledgement goes to ``host_wack`` in the cycle the port takes it,
+with the tag of the oldest stored write. An ECC-page acknowledgement from the
+encoder goes first when both meet, and a bank acknowledgement then waits in a
+queue of two, as does any later one until the queue is empty. The queue never
+fills, because bank acknowledgements come at most every other cycle and page
+acknowledgements at most every fourth.
 
-The write credits close a loop through the bank. With the fourth beat in w,
-the entry is queued at w+2, and its beats leave at the next two ``clk_par``
-edges, beat 0 on the bundle from w+4 or w+5. The bank takes beat 0 into the
-low half of its request register, issues the lookup once beat 1 is in, and
-writes tag and entry in the lookup's cycle together with the acknowledgement,
-which the partition's ``clk_par`` register takes one ``clk_par`` cycle later.
-``host_wack_valid`` follows in w+14 or w+15. A credit spent at the first beat
-(w-3) is therefore back after 17 or 18 cycles, more than the 16 cycles in
+The write credits close a loop through the bank. Its length depends on the
+``clk_par`` phase, as the table shows in cycles for a write whose fourth beat
+is in cycle w.
+
+.. table:: Write credit loop with the entry hitting
+
+   ==========================================  ========================  ==========================
+   step                                        ``clk_par`` edge at w     ``clk_par`` edge at w+1
+   ==========================================  ========================  ==========================
+   first beat, credit spent                    w-3                       w-3
+   beat 0 of the entry on the bundle           w+3                       w+4
+   bank issues the lookup with beat 0          w+4, w+5                  w+5, w+6
+   beat 1 on the bundle                        w+5                       w+6
+   bank writes tag and entry, acknowledges     w+6, w+7                  w+7, w+8
+   acknowledgement on ``cs_rsp_valid``         w+8, w+9                  w+9, w+10
+   ``host_wack_valid``, credit back            w+10                      w+11
+   ==========================================  ========================  ==========================
+
+A credit is therefore back after 13 or 14 cycles, within the 16 cycles in
 which four credits carry one write every four cycles. A stream of data writes
-alone, with entries hitting, is limited to about four writes per 18 cycles
-(28 GB/s), below the line-pair rate. Mixed traffic holds the rate because
-reads and ECC-page writes spend no credit.
+alone runs at the line-pair rate while its entries hit.
 
 After a ``clk_par`` reset the port discards a half-received response and
 sends again, in the original order, every queued request without a complete
@@ -481,12 +496,15 @@ same stream, so nothing interleaves with a tag update.
 Request beats enter a queue of two, loaded straight from ``cs_req_*`` by
 ``cs_req_ready`` because the far partitions' bundles leave little time at
 this end. ``cs_req_ready`` is a register, so a beat can be in flight when it
-falls, and the bank raises it only if the queue can also take that beat. Beat
-0 of a write entry loads only the low half of the request register, as soon
-as that half is free. The address and kind come with the last beat, which
-issues the request. The tag is compared and the request decided in the
-``clk_par`` cycle after the macro read, so a hitting request takes two cycles
-(2.06 cycles measured per hitting write or read).
+falls, and the bank raises it only if the queue can also take that beat. The
+bank does not keep ``cs_req_last``, because each kind has a fixed number of
+beats. A request issues with its first beat, which carries the kind and the
+address, so a write entry is looked up while its beat 1 is on the way. The
+tag is compared and the request decided in the ``clk_par`` cycle after the
+macro read. A write entry is decided only once beat 1 is at the head of the
+queue, and tag and entry are written in that cycle. A hitting request
+therefore takes two cycles when beat 1 follows beat 0 directly (2.05 cycles
+measured per hitting write entry and 2.06 per entry read).
 
 .. list-table:: Bank operations
    :header-rows: 1
@@ -495,10 +513,11 @@ issues the request. The tag is compared and the request decided in the
    * - operation
      - steps
    * - write entry
-     - read the tag. On a hit, an invalid entry or a clean miss, write entry
-       and tag {1, 1, tag} with the acknowledgement. On a dirty miss, hand
-       the victim to the writeback buffer, waiting for room, and write entry
-       and tag in the hand-off cycle with the acknowledgement.
+     - read the tag with beat 0 and wait for beat 1. On a hit, an invalid
+       entry or a clean miss, write entry and tag {1, 1, tag} with the
+       acknowledgement when beat 1 arrives. On a dirty miss, hand the victim
+       to the writeback buffer, waiting for room, and write entry and tag in
+       the hand-off cycle with the acknowledgement.
    * - entry read, hit
      - read tag and entry together, send two response beats
    * - entry read, miss
@@ -526,8 +545,9 @@ A flush walks the 64 indexes of every bank. A bank stays busy after its walk
 until none of its writebacks waits in the buffer, so CONTROL.flush reads 0
 only when every flushed entry has left on ``sched_req``.
 
-When a bank sees ``cs_reset`` it empties its request queue and drops a
-half-received entry. The operation in progress finishes but owes nothing, and
+When a bank sees ``cs_reset`` it empties its request queue. A write entry
+that still waits for beat 1 is dropped, and the bank returns to idle without
+writing. Any other operation in progress finishes but owes nothing, and
 a fetch already issued still completes and fills. ``cs_req_ready`` stays low
 until that operation has ended and ``cs_reset`` is low. Responses stop
 within two ``clk_par`` cycles of ``cs_reset``, well inside the 16-cycle hold.
@@ -562,9 +582,13 @@ rate of 32 GB/s is stated for entries that hit.
 Register block
 --------------
 
-``reg_block`` serves the request/acknowledge port on ``clk_reg``, holds
-CONTROL and STATUS and reads the partitions' counters directly (every
-functional clock is synchronous, so these paths are timed). It drives
+``reg_block`` serves the request/acknowledge port on ``clk_reg`` and holds
+CONTROL and STATUS. It registers the partitions' ``stat_*`` wires on
+``clk_dfi`` where they arrive, so that the long wires from the partitions end
+in a flop, and serves counter and STATUS reads from these copies. A copy lags
+its partition by one ``clk_dfi`` cycle, which no register read can tell.
+Every functional clock is synchronous, so the paths from the copies to the
+``clk_reg`` registers are timed. It drives
 ``cfg_read_lead`` and ``cfg_stat_clear`` to every partition and starts
 flushes in the banks. Three ``clk_par`` flops without reset catch a
 ``clk_par`` reset that starts while any bank holds a dirty entry or a
@@ -590,9 +614,10 @@ Model checking
 ==============
 
 The message protocol between a partition and its bank, and the bank
-pipeline, were checked in two Murphi models before their RTL was written.
-``make -C model murphi`` runs both, and ``make -C model murphi-faults``
-seeds each fault below and requires a counterexample from it.
+pipeline, were checked in two Murphi models before their RTL was written, and
+the bank pipeline model follows the bank as built. ``make -C model murphi``
+runs both, and ``make -C model murphi-faults`` seeds each fault below and
+requires a counterexample from it.
 
 .. list-table::
    :header-rows: 1
@@ -613,20 +638,29 @@ seeds each fault below and requires a counterexample from it.
        clear outlasts
    * - ``bank_pipeline``
      - the bank cycle by cycle with its request queue, request register,
-       both macros and their read registers, victim hand-off, fetch, fill
-       and lookup again, the flush walk and ``cs_reset``. One index, two
-       pairs, two requests queued in the partition, a writeback buffer of
-       one, and a fetcher, writeback engine and scheduler that answer after
-       any delay.
+       the lookup on beat 0 and the wait for beat 1, both macros and their
+       read registers, victim hand-off, fetch, fill and lookup again, the
+       flush walk and ``cs_reset``. One index, two pairs, two requests
+       queued in the partition, which may hold back any beat, a writeback
+       buffer of one, and a fetcher, writeback engine and scheduler that
+       answer after any delay.
      - the ``clk_par`` reset and tag clear (covered by ``messages``), and
        the 16-cycle hold, cut to the three cycles that the bank needs
 
 Both check ownership (one owner holds the newest symbols, and every clean copy
 matches it), data (an entry read returns the symbols that belong to its data
 read), order (a response that no request waits for is an error) and that
-every request is eventually answered. ``messages`` found no error in 4.52 million states
-(103 to 124 s on four threads) and ``bank_pipeline`` none in 1.29 million
-states (28 to 34 s).
+every request is eventually answered. The table gives the runs on four
+threads.
+
+.. table:: Model runs
+
+   =================  ============  ==========  ==========
+   model              states        seconds     errors
+   =================  ============  ==========  ==========
+   ``messages``       4.52 million  103 to 124  none
+   ``bank_pipeline``  1.27 million  40 to 48    none
+   =================  ============  ==========  ==========
 
 The models settled the rules given above for the bank and the symbol port,
 and the interface rules that the controller and the scheduler must keep. Each
@@ -673,8 +707,8 @@ for ``bank_pipeline``).
      - a flush step reads the tag and writes it clean in a later step
      - ownership fails
    * - P2
-     - beat 0 loads the request address
-     - ownership fails
+     - a write entry is written without waiting for beat 1
+     - the entry halves of two writes are stored together
    * - P3
      - the next request issues before entry beat 1 is sent
      - two responses in one cycle
@@ -683,13 +717,14 @@ for ``bank_pipeline``).
      - a request beat is lost to a full queue
    * - P5
      - the bank keeps what it owes across ``cs_reset``
-     - a response with no request waiting for it
+     - a response with no request waiting for it, or a beat from before the
+       reset taken for a new request
    * - P6
      - the next request issues in the cycle of a write
      - two accesses to a macro in one cycle
    * - P7
-     - beat 0 is taken while the request register is in use
-     - the entry halves of two writes are stored together
+     - a write entry waiting for beat 1 is kept across ``cs_reset``
+     - a request is never answered
 
 Clocks, modes and resets
 ========================
@@ -915,9 +950,10 @@ with the top's short channel crossings inside the block's share.
 That leaves 230 ps, the smallest margin of any planned path, so every run
 record from placement on reports it. The responses take the same route
 within 2 ns. The configuration and status wires run up to about 500 um in the
-north channel. ``cfg_*`` gets 500 ps in the top and 300 ps in the partition,
-``stat_*`` leaves a register with 200 ps in the partition and 550 ps in the
-top. The reset inputs go only to synchronizers and are not timed.
+north channel. ``cfg_*`` gets 500 ps in the top and 300 ps in the partition.
+``stat_*`` runs from a register in the partition to the register block's
+``clk_dfi`` copy, with 200 ps in the partition and 550 ps in the top. The
+reset inputs go only to synchronizers and are not timed.
 
 Clock tree plan
 ===============
@@ -1053,7 +1089,9 @@ model and prints its figures as ``FIGURE <name> <value>``.
      - meaning and target
    * - ``subchannel_gbps``
      - lowest partition's sustained rate over the workload's steady window,
-       128 B times the pair count over the window's cycles, at least 32
+       128 B times the pair count over the window's cycles, at least 32.
+       Partitions 0 and 7 send data writes alone in that window and the
+       others a mix of reads and writes.
    * - ``read_latency_cycles``
      - largest clean-read latency, last DFI cycle to last host beat, at
        most 8
