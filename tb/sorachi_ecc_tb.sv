@@ -685,8 +685,13 @@ module sorachi_ecc_tb;
     real miss_corrected_cycles;
 
     set_lead(5);
-    $display("cycle %0d: mixed traffic on a cached working set", cycle);
+    $display("cycle %0d: mixed traffic on a cached working set, data writes alone on subchannels 0 and %0d", cycle,
+             PARTS - 1);
     traffic_all(45, 5, 5, 0, 0, 63, 0);
+
+    // Give one partition of each half nothing but data writes, which the write credits alone pace
+    set_traffic(0, 0, 0, 0, 0, 0, 63, 0);
+    set_traffic(PARTS - 1, 0, 0, 0, 0, 0, 63, 0);
     wait_cycles(150);
     measure_rate(800, gbps);
     drain("mixed traffic");
