@@ -667,7 +667,51 @@ module sorachi_ecc_tb;
   function automatic void clear_failures();
     for (int n = 0; n < PARTS; n++)
       failures[n].delete();
+    fetch_faults.delete();
   endfunction
+
+  // Corrupt ECC-page position 10 or 11 of codewords 8 to 15 in the entry that a fetch returns
+  // The bank keeps the faulty entry cached as clean, so read such a pair only once in a run.
+  function automatic void add_fetch_fault(int n, int unsigned addr, int position);
+    entry_t fault;
+    fault = '0;
+    for (int j = 8; j < 16; j++)
+      fault[16 * j + 8 * (position - 10) +: 8] = 8'($urandom_range(255, 1));
+    fetch_faults[key(n, addr)] = fault;
+  endfunction
+
+  // Read all eight counter words of a subchannel whose five counts differ from each other
+  task automatic check_counter_map();
+    int chosen;
+    chosen = -1;
+    for (int n = 0; n < PARTS && chosen < 0; n++) begin
+      bit distinct;
+      distinct = last_device_known[n];
+      for (int c = 0; c < 5; c++)
+        for (int other = c + 1; other < 5; other++)
+          if (expected_count[n][c] == expected_count[n][other])
+            distinct = 0;
+      if (distinct)
+        chosen = n;
+    end
+    if (chosen < 0) begin
+      error("no subchannel has five different counts for the counter map check");
+      return;
+    end
+    for (int c = 0; c < 8; c++) begin
+      logic [31:0] data;
+      logic [31:0] mask;
+      int expected;
+      expected = (c < 6) ? expected_count[chosen][c] : 0;
+      mask = (c < 5) ? 32'h0000_FFFF : (c == COUNT_LAST_DEVICE ? 32'h0000_0007 : 32'hFFFF_FFFF);
+      register_read(REG_COUNTER + 10'(8 * chosen + c), data);
+      if ((data & mask) != 32'(expected))
+        error($sformatf("subchannel %0d counter word %0d reads %0d, expected %0d", chosen, c, data & mask, expected));
+    end
+    $display("cycle %0d: counter words of subchannel %0d checked (%0d %0d %0d %0d %0d, last device %0d)", cycle,
+             chosen, expected_count[chosen][0], expected_count[chosen][1], expected_count[chosen][2],
+             expected_count[chosen][3], expected_count[chosen][4], expected_count[chosen][5]);
+  endtask
 
   // Leads at the ends of the allowed range
   int review_leads [2] = '{1, 12};
@@ -911,6 +955,12 @@ module sorachi_ecc_tb;
     flush("after rst_par_n", 1);
     compare_pages("after rst_par_n");
 
+    // Reset clk_par again with every bank clean, which must not set dirty_lost
+    $display("cycle %0d: clk_par reset after a complete flush", cycle);
+    pulse_par_reset(24);
+    wait_cycles(40);
+    expect_register(REG_STATUS, 32'h1, 32'd0);
+
     // Correct with the entries that survived or were written again
     $display("cycle %0d: corrections after the clk_par reset", cycle);
     for (int n = 0; n < PARTS; n++)
@@ -1099,6 +1149,38 @@ module sorachi_ecc_tb;
     wait_cycles(100);
     drain("read then write");
     clear_failures();
+
+    // Single symbol errors at each codeword position, positions 10 and 11 in the fetched entry
+    $display("cycle %0d: single symbol errors at every codeword position", cycle);
+    push_op(0, KIND_WRITE, 79, MISUSE_BROKEN_WRITE);
+    for (int n = 0; n < PARTS; n++) begin
+      for (int position = 0; position < 12; position++) begin
+        int unsigned addr;
+        addr = 64 + position;
+        if (position < 10)
+          add_failure(n, addr, addr, position < 8 ? position % 4 : 4, 1, 8'h00,
+                      (position < 4 || position == 8) ? 4'b0011 : 4'b1100);
+        else begin
+          add_failure(n, addr, addr, n % 4, 1, 8'h00, 4'b0001);
+          add_fetch_fault(n, addr, position);
+        end
+        push_op(n, KIND_READ, addr);
+      end
+
+      // Corrected symbols of two devices in different codewords, in either order, then one device in both
+      add_failure(n, 76, 76, n % 4, 1, 8'h00, 4'b0001);
+      add_failure(n, 76, 76, n % 4 + 1, 1, 8'h00, 4'b0010);
+      add_failure(n, 77, 77, n % 4 + 1, 1, 8'h00, 4'b0100);
+      add_failure(n, 77, 77, n % 4, 1, 8'h00, 4'b1000);
+      add_failure(n, 78, 78, n % 4, 1, 8'h00, 4'b0001);
+      add_failure(n, 78, 78, n % 4, 1, 8'h00, 4'b1000);
+      for (int unsigned addr = 76; addr < 79; addr++)
+        push_op(n, KIND_READ, addr);
+    end
+    wait_cycles(200);
+    drain("codeword positions");
+    clear_failures();
+    check_counter_map();
     final_checks(0);
   endtask
 

@@ -110,6 +110,7 @@ package tb_pkg;
   int sched_stall_pct;
   bit sched_hold_fetch;
   bit sched_error_once [longint unsigned];
+  entry_t fetch_faults [longint unsigned];
   bit sched_busy;
   int sched_fetches;
   int sched_writebacks;

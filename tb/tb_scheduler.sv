@@ -87,6 +87,8 @@ module tb_scheduler
     page = dram_read(answer.bank ^ 1, PAGE_BASE + (answer.addr >> 2));
     beats = host_beats(page);
     answer.entry = beats[answer.addr[1:0]];
+    if (fetch_faults.exists(pair_key))
+      answer.entry ^= fetch_faults[pair_key];
     answer.error = pair_flagged(page);
     if (sched_error_once.exists(pair_key)) begin
       answer.error = 1;

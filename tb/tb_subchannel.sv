@@ -396,13 +396,16 @@ module tb_subchannel
       if (host_rsp_status == STATUS_DEFERRED) begin
         late_response_t item;
         longint unsigned pair_key;
+        entry_t entry;
         pair_key = key(index, record.addr);
+        entry = newest_entry.exists(pair_key) ? newest_entry[pair_key] : '0;
+        if (fetch_faults.exists(pair_key))
+          entry ^= fetch_faults[pair_key];
         item.tag = expected.tag;
         item.addr = record.addr;
         item.expired = 0;
         item.not_before = cycle + 1;
-        item.decodable = decode_pair(record.received, newest_entry.exists(pair_key) ? newest_entry[pair_key] : '0,
-                                     item.corrected, item.device);
+        item.decodable = decode_pair(record.received, entry, item.corrected, item.device);
         item.raw = host_beats(record.received);
         item.beat = 0;
         item.chosen = 0;
