@@ -10,6 +10,9 @@ set stage_checks {
     global_place {}
     scan_stitch {clocked timed}
     place {placement power_grid clocked timed}
+    cts {placement power_grid clocked timed}
+    route {placement power_grid clocked timed routed route_violations antennas}
+    views {}
     abstract {}
     check {}
 }

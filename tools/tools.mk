@@ -22,16 +22,31 @@ endef
 # checks that tools/checks.tcl names for the stage decide its exit code.
 define layout
 	mkdir -p $(dir $(4))
-	DESIGN=$(1) STAGE=$(2) STAGE_CHECKS=$(abspath tools/checks.tcl) BUILD_DIR=$(abspath build/$(1)) $(5) \
+	DESIGN=$(1) STAGE=$(2) STAGE_CHECKS=$(abspath tools/checks.tcl) BUILD_DIR=$(abspath $(BUILD)/$(1)) $(5) \
 		laypnr --no-guess $(LAYOUT_ALLOW_$(1)) -no_init -exit $(3) > $(4) 2>&1 \
 		|| { grep -E 'ERROR|^Check|run ends' $(4) | tail -20; exit 1; }
 	grep -E '^[a-z_]+: ' $(4) | grep -v '^read ' | tail -20
 endef
 
+# From the clock tree on, both corners' libraries are loaded, each in scenes
+# of its own, so that every cell is in two libraries (STA-9719). The fast
+# corner's XOR and XNOR cells carry one more arc than the slow corner's,
+# which the timer passes by with STA-1122. The arcs that both share time
+# these cells at every corner.
+# The kit's technology LEF has no antenna rules, so check_antennas finds
+# nothing and says so (ANT-9700). Its M5 and pad density rules are for metal
+# fill, which no step of the flow adds (DRT-9890).
+# The core fills the die, so the supply rails of the first and last rows
+# stand half their width beyond its edge, which the global router notes for
+# every such rail (GRT-0041).
+# While the top's trees are built, the divider registers are off the
+# clk_dfi tree, so the divided clocks have no path from their master
+# (STA-1062).
 # The partitions' timing views cannot tell that clk_par and par_phase switch
 # together, nor what the lane inputs tied at the ends of the rows do inside.
 # Both notes are expected at the top.
-LAYOUT_ALLOW_sorachi_ecc := --allow STA-3792,STA-3793
+LAYOUT_ALLOW_subchannel := --allow STA-1122,STA-9719,GRT-0041,ANT-9700,DRT-9890
+LAYOUT_ALLOW_sorachi_ecc := --allow STA-1122,STA-9719,GRT-0041,ANT-9700,DRT-9890,STA-1062,STA-3792,STA-3793
 
 # Equivalence: $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES_DIR,CLOCKS,SOURCES)
 define equivalence
