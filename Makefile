@@ -19,20 +19,23 @@ sorachi_ecc_SOURCES := rtl/sorachi_pkg.sv rtl/reset_sync.sv $(sort $(wildcard rt
 	rtl/clock_gen.sv rtl/reg_block.sv $(sort $(wildcard rtl/pc_*.sv)) rtl/subchannel.sv rtl/sorachi_ecc.sv
 subchannel_CLOCKS := clk_dfi clk_par
 
-# The partition is a hardened block at the top
-PARTITION_VIEWS := $(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef \
-	$(BUILD)/$(PARTITION)/abstract/$(PARTITION)_slow.lib
+# The partition is a hardened block at the top, built on its final views
+PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
+	$(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib \
+	$(BUILD)/$(PARTITION)/views/$(PARTITION)_fast.lib
 subchannel_BOXES :=
 subchannel_BOX_LIBS :=
 sorachi_ecc_BOXES := $(PARTITION)
-sorachi_ecc_BOX_LIBS := $(BUILD)/$(PARTITION)/abstract/$(PARTITION)_slow.lib
+sorachi_ecc_BOX_LIBS := $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
 
 COMMON := flow/settings.tcl
 
 # Stage inputs, the stage before first
 synth_INPUTS = $($(1)_SOURCES) tools/synth.tcl $(COMMON) constraints/$(1)_func.sdc $($(1)_BOX_LIBS)
 LAYOUT_COMMON := $(COMMON) tools/checks.tcl
+MODES = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 VIEWS = $(if $(filter $(BLOCK),$(1)),$(PARTITION_VIEWS))
+BLOCK_GDS = $(if $(filter $(BLOCK),$(1)),$(BUILD)/$(PARTITION)/final.gds)
 
 floorplan_INPUTS = $(BUILD)/$(1)/synth/$(1).v flow/floorplan_$(1).tcl flow/pins.tcl $(LAYOUT_COMMON) \
 	constraints/$(1)_func.sdc $(call VIEWS,$(1))
@@ -41,7 +44,10 @@ pdn_INPUTS = $(BUILD)/$(1)/scan.odb flow/pdn_$(1).tcl $(LAYOUT_COMMON) $(call VI
 global_place_INPUTS = $(BUILD)/$(1)/pdn.odb flow/global_place.tcl flow/timing.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc $(call VIEWS,$(1))
 scan_stitch_INPUTS = $(BUILD)/$(1)/global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc $(call VIEWS,$(1))
 place_INPUTS = $(BUILD)/$(1)/scan_stitch.odb flow/detail_place.tcl flow/timing.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc $(call VIEWS,$(1))
-abstract_INPUTS = $(BUILD)/$(1)/place.odb flow/abstract.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc
+cts_INPUTS = $(BUILD)/$(1)/place.odb flow/cts.tcl flow/timing.tcl $(LAYOUT_COMMON) $(MODES) $(call VIEWS,$(1))
+route_INPUTS = $(BUILD)/$(1)/cts.odb flow/route.tcl flow/timing.tcl $(LAYOUT_COMMON) $(MODES) $(call VIEWS,$(1))
+gds_INPUTS = $(BUILD)/$(1)/final.def flow/gds.py $(COMMON) $(call VIEWS,$(1)) $(call BLOCK_GDS,$(1))
+views_INPUTS = $(BUILD)/$(1)/final.odb flow/views.tcl $(LAYOUT_COMMON) $(MODES)
 equivalence_INPUTS = $(BUILD)/$(1)/$(1).stitched.v $(BUILD)/$(1)/synth/$(1).v $($(1)_SOURCES) tools/equivalence.sh
 check_INPUTS = $(BUILD)/$(1)/scan_stitch.odb $(BUILD)/$(1)/scan_chains.txt flow/check_floorplan.tcl $(LAYOUT_COMMON) $(call VIEWS,$(1))
 
@@ -53,10 +59,22 @@ pdn_RECIPE = $(call layout,$(1),pdn,flow/pdn_$(1).tcl,$(BUILD)/$(1)/logs/pdn.log
 global_place_RECIPE = $(call layout,$(1),global_place,flow/global_place.tcl,$(BUILD)/$(1)/logs/global_place.log)
 scan_stitch_RECIPE = $(call layout,$(1),scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/logs/scan_stitch.log)
 place_RECIPE = $(call layout,$(1),place,flow/detail_place.tcl,$(BUILD)/$(1)/logs/place.log)
-define abstract_RECIPE
-$(call layout,$(1),abstract,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_slow.log,CORNER=slow)
-$(call layout,$(1),abstract,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_fast.log,CORNER=fast)
-$(call layout,$(1),abstract,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_typical.log,CORNER=typical)
+cts_RECIPE = $(call layout,$(1),cts,flow/cts.tcl,$(BUILD)/$(1)/logs/cts.log)
+route_RECIPE = $(call layout,$(1),route,flow/route.tcl,$(BUILD)/$(1)/logs/route.log)
+
+# The GDS is streamed and merged with KLayout
+PYTHON_EXE ?= python3
+define gds_RECIPE
+	DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) $(PYTHON_EXE) flow/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+		|| { tail -5 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	grep '^gds:' $(BUILD)/$(1)/logs/gds.log
+endef
+
+# Each corner's timing view comes from a session of its own
+define views_RECIPE
+$(call layout,$(1),views,flow/views.tcl,$(BUILD)/$(1)/logs/views_slow.log,CORNER=slow)
+$(call layout,$(1),views,flow/views.tcl,$(BUILD)/$(1)/logs/views_fast.log,CORNER=fast)
+$(call layout,$(1),views,flow/views.tcl,$(BUILD)/$(1)/logs/views_typical.log,CORNER=typical)
 endef
 equivalence_RECIPE = $(call equivalence,$(1),$(BUILD)/$(1)/equivalence,$(BUILD)/$(1)/$(1).stitched.v,$(BUILD)/$(1)/synth/stages,$($(1)_CLOCKS),$($(1)_SOURCES))
 check_RECIPE = $(call layout,$(1),check,flow/check_floorplan.tcl,$(BUILD)/$(1)/logs/check_floorplan.log)
@@ -77,21 +95,23 @@ $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sum
 	@touch $$@
 endef
 
-FLOW_STAGES := synth:: floorplan:synth scan:floorplan pdn:scan global_place:pdn scan_stitch:global_place place:scan_stitch
+FLOW_STAGES := synth:: floorplan:synth scan:floorplan pdn:scan global_place:pdn scan_stitch:global_place \
+	place:scan_stitch cts:place route:cts gds:route
 $(foreach level,$(LEVELS),$(foreach pair,$(FLOW_STAGES),\
 	$(eval $(call stage,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
-$(eval $(call stage,$(PARTITION),abstract,place))
+$(eval $(call stage,$(PARTITION),views,route))
 $(eval $(call stage,$(PARTITION),equivalence,scan_stitch))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),check,scan_stitch)))
 
-# The top reads the partition's views
-$(BUILD)/$(BLOCK)/synth.sum: $(BUILD)/$(PARTITION)/abstract.done
+# The top reads the partition's final views and merges its GDS
+$(BUILD)/$(BLOCK)/synth.sum: $(BUILD)/$(PARTITION)/views.done
+$(BUILD)/$(BLOCK)/gds.sum: $(BUILD)/$(PARTITION)/gds.done
 
 # Targets by stage and level
-STAGES := synth floorplan scan pdn global_place scan_stitch place
+STAGES := synth floorplan scan pdn global_place scan_stitch place cts route gds
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
 	$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).done)))
-abstract-$(PARTITION): $(BUILD)/$(PARTITION)/abstract.done
+views-$(PARTITION): $(BUILD)/$(PARTITION)/views.done
 equivalence-$(PARTITION): $(BUILD)/$(PARTITION)/equivalence.done
 $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/check.done))
 
@@ -99,11 +119,27 @@ $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/check.done))
 # stitching, its equivalence to the RTL and the floorplan check
 ci-flow: $(BUILD)/$(PARTITION)/equivalence.done $(BUILD)/$(PARTITION)/check.done
 
+# Layout pictures for the documents
+PICTURES := $(LEVELS:%=doc/images/%.png)
+pictures: $(PICTURES)
+doc/images/%.png: $(BUILD)/%/route.done flow/picture.tcl
+	DESIGN=$* BUILD_DIR=$(abspath $(BUILD)/$*) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+# Sign-off of both levels, built to GDS, the partition first
+signoff: $(BUILD)/$(PARTITION)/gds.done $(BUILD)/$(BLOCK)/gds.done
+	signoff run signoff/$(PARTITION).toml
+	signoff run signoff/$(BLOCK).toml
+	$(MAKE) --no-print-directory scan-shift-$(PARTITION) four-state
+
 clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
 
-.PHONY: FORCE ci-flow abstract-$(PARTITION) equivalence-$(PARTITION) $(foreach level,$(LEVELS),check-$(level)) \
+.PHONY: FORCE ci-flow views-$(PARTITION) equivalence-$(PARTITION) pictures signoff $(foreach level,$(LEVELS),check-$(level)) \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
 .DELETE_ON_ERROR:
+
+include ci.mk

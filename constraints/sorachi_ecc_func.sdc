@@ -41,6 +41,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # Scan flops and clock gates take their functional inputs
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_clk is held low, so that the clock multiplexers, whose gates take it
+# on more than one input, pass the mission clocks alone
+set_case_analysis 0 [get_ports scan_clk]
+
 # Neighbours' drivers and loads
 if {![info exists ::abstract_view] || !$::abstract_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -70,15 +74,24 @@ set_output_delay {*}$par_clock -max 900 [get_ports -filter "direction == output"
 set_output_delay {*}$par_clock -min 0 [get_ports -filter "direction == output" sched_*]
 
 # Register port, north centre
-set_input_delay {*}$reg_clock -max 2000 [get_ports -filter "direction == input" reg_*]
-set_input_delay {*}$reg_clock -min 0 [get_ports -filter "direction == input" reg_*]
+# Write-data bits that no register reads get no delay, because with a
+# reference pin on the tree the timer takes such a port for an
+# unconstrained endpoint.
+set reg_inputs {}
+foreach port [get_ports -filter "direction == input" reg_*] {
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]] > 0} {
+        lappend reg_inputs $port
+    }
+}
+set_input_delay {*}$reg_clock -max 2000 $reg_inputs
+set_input_delay {*}$reg_clock -min 0 $reg_inputs
 set_output_delay {*}$reg_clock -max 2000 [get_ports -filter "direction == output" reg_*]
 set_output_delay {*}$reg_clock -min 0 [get_ports -filter "direction == output" reg_*]
 
 # Test ports, south edge
 # They carry no data in this mode, and get half a period each way.
-set_input_delay {*}$dfi_clock -max 500 [get_ports {scan_in* scan_clk}]
-set_input_delay {*}$dfi_clock -min 0 [get_ports {scan_in* scan_clk}]
+set_input_delay {*}$dfi_clock -max 500 [get_ports scan_in*]
+set_input_delay {*}$dfi_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$dfi_clock -max 500 [get_ports scan_out*]
 set_output_delay {*}$dfi_clock -min 0 [get_ports scan_out*]
 

@@ -19,6 +19,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {fakeram7_64x256/* faker
 # Mode
 # The scan multiplexers pass scan_clk to all three trees
 set_case_analysis 1 [get_ports scan_mode]
+# clk_dfi is held low, so that the clock multiplexers, whose gates take it
+# on more than one input, pass scan_clk alone
+set_case_analysis 0 [get_ports clk_dfi]
 
 # Neighbours' drivers and loads
 if {![info exists ::abstract_view] || !$::abstract_view} {
@@ -38,7 +41,14 @@ set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 
 # Functional ports
 # Their values do not matter while shifting, but every path stays timed.
-set functional_inputs [get_ports -filter "direction == input" {clk_dfi dfi* host* sched_* reg_*}]
+# Inputs that nothing reads get no delay, because with a reference pin on
+# the tree the timer takes such a port for an unconstrained endpoint.
+set functional_inputs {}
+foreach port [get_ports -filter "direction == input" {dfi* host* sched_* reg_*}] {
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]] > 0} {
+        lappend functional_inputs $port
+    }
+}
 set functional_outputs [get_ports -filter "direction == output" {dfi* host* sched_* reg_*}]
 set_input_delay {*}$scan_clock -max 3000 $functional_inputs
 set_input_delay {*}$scan_clock -min 0 $functional_inputs

@@ -14,8 +14,17 @@ set_clock_uncertainty -hold 10 [get_clocks clk_par]
 
 # clk_par reaches the partition one divider stage (register and buffer) after
 # clk_dfi, and its tree here is built that much shorter, so that both clocks
-# meet at the registers of the check-symbol port.
-set divider_delay 105
+# meet at the registers of the check-symbol port. The divider and the trees
+# are cell delays that scale together, so the divider's delay follows the
+# corner, which sign-off names in SIGNOFF_ROLE and the flow in corner_role.
+set divider_delays {slow 105 typical 75 fast 57}
+set divider_corner slow
+foreach name {::corner_role ::SIGNOFF_ROLE} {
+    if {[info exists $name]} {
+        set divider_corner [set $name]
+    }
+}
+set divider_delay [dict get $divider_delays $divider_corner]
 set_clock_latency -source $divider_delay [get_clocks clk_par]
 
 # Before the tree is built, the planned tree delays stand in for it. They

@@ -39,6 +39,8 @@ set cell_lefs [list \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set rc_rules $platform_dir/rcx_patterns.rules
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 and DFFLQx4 have no scan twin, and latches are not expected.
@@ -74,16 +76,20 @@ set layout_threads 8
 # Project folders
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 set constraints_dir $project_dir/constraints
-set build_root $project_dir/build
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_root [file dirname $::env(BUILD_DIR)]
+} else {
+    set build_root $project_dir/build
+}
 
 # Views that a level needs besides the cells: the top has the SRAMs and the
-# partition's abstract.
+# partition's final views.
 proc design_lefs {design} {
     global sram_lefs build_root partition
     if {$design eq $partition} {
         return {}
     }
-    return [concat $sram_lefs [list $build_root/$partition/abstract/$partition.lef]]
+    return [concat $sram_lefs [list $build_root/$partition/views/$partition.lef]]
 }
 
 proc design_libs {design corner} {
@@ -91,7 +97,60 @@ proc design_libs {design corner} {
     if {$design eq $partition} {
         return {}
     }
-    return [concat $sram_libs [list $build_root/$partition/abstract/${partition}_$corner.lib]]
+    return [concat $sram_libs [list $build_root/$partition/views/${partition}_$corner.lib]]
+}
+
+# Layouts merged into a level's GDS besides the cells. The SRAMs have none
+# and stay empty cells.
+proc design_gds {design} {
+    global build_root partition
+    if {$design eq $partition} {
+        return {}
+    }
+    return [list $build_root/$partition/final.gds]
+}
+
+# Modes and corners from the clock tree on
+# Each mode is timed at the slow and the fast corner in a scene of its own,
+# as sign-off times them, so that hold is repaired in scan shift too and each
+# corner reads the constraints with its own divider delay.
+set timing_scenes {func slow func fast shift slow shift fast}
+
+proc read_libraries {design} {
+    set files {}
+    foreach corner {slow fast} {
+        foreach lib [concat [cell_libs $corner] [design_libs $design $corner]] {
+            if {$lib ni $files} {
+                lappend files $lib
+                read_liberty $lib
+            }
+        }
+    }
+}
+
+# Read each scene's constraints, and propagate its clocks once the tree is
+# built. A new scene reads them once with ideal clocks first, because the
+# port budgets refer to the mean clock arrival, which needs the scene.
+proc read_scenes {design scenes} {
+    set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    foreach {mode corner} $scenes {
+        set scene ${mode}_$corner
+        set sdc $::constraints_dir/${design}_$mode.sdc
+        set ::corner_role $corner
+        if {$scene ni [lmap known [sta::scenes] { $known name }]} {
+            set ::clock_tree_built 0
+            read_sdc -mode $scene $sdc
+            define_scene $scene -mode $scene -liberty [concat [cell_libs $corner] [design_libs $design $corner]]
+            set ::clock_tree_built $built
+            if {!$built} {
+                continue
+            }
+        }
+        read_sdc -mode $scene $sdc
+        set_mode $scene
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $scenes 0]_[lindex $scenes 1]
 }
 
 # Scan flops
@@ -106,7 +165,9 @@ proc scan_twin {master} {
 
 # Registers of the reset synchronizers and the clock dividers stay out of the
 # chains, by their RTL names.
-set unscanned_registers {*reset_retime* *reset_out* *u_clock_gen.divider_*}
+set divider_registers {*u_clock_gen.divider_*}
+set clock_buffers {u_clock_gen.u_par_buffer.u_buffer u_clock_gen.u_reg_buffer.u_buffer}
+set unscanned_registers [list *reset_retime* *reset_out* $divider_registers]
 
 proc unscanned {name} {
     foreach pattern $::unscanned_registers {
@@ -181,3 +242,19 @@ proc macro_orientation {name} {
 
 # Widest channel between partitions and from a partition to the die edge
 set max_channel 12.0
+
+# Clock tree
+# The limit holds each tree to 25 ps either side of its target.
+set clock_tree_skew 50
+set clock_balance 10
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set sram_clock_cell BUFx4_ASAP7_75t_SL
+set setup_margin 10
+set hold_margin 20
+set routed_hold_margin 5
+set routed_hold_rounds 1
+
+# Routing
+set routing_adjustment 0.25
+# Fillers of each threshold, since a gap takes the implant of its neighbours
+set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

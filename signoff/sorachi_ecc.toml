@@ -27,9 +27,9 @@ model = ["rtl/sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "subchannel"
-lef = "build/subchannel/abstract/subchannel.lef"
+lef = "build/subchannel/views/subchannel.lef"
 gds = "build/subchannel/final.gds"
-lib = { slow = "build/subchannel/abstract/subchannel_slow.lib", typical = "build/subchannel/abstract/subchannel_typical.lib", fast = "build/subchannel/abstract/subchannel_fast.lib" }
+lib = { slow = "build/subchannel/views/subchannel_slow.lib", typical = "build/subchannel/views/subchannel_typical.lib", fast = "build/subchannel/views/subchannel_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
