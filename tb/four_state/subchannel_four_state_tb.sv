@@ -12,10 +12,8 @@ module subchannel_four_state_tb;
 
   logic         clk_dfi;
   logic         clk_par;
-  logic         par_phase;
   logic         rst_dfi_n;
   logic         rst_par_n;
-  logic         scan_mode;
   logic         scan_en;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
@@ -100,7 +98,7 @@ module subchannel_four_state_tb;
 
   subchannel u_dut (.*);
 
-  // Generate clk_dfi, and clk_par and par_phase from it as the top does
+  // Generate clk_dfi, and clk_par from it as the top does
   initial begin
     clk_dfi = 1'b0;
     forever #(HALF_DFI) clk_dfi = ~clk_dfi;
@@ -108,13 +106,11 @@ module subchannel_four_state_tb;
 
   initial begin
     clk_par = 1'b0;
-    par_phase = 1'b0;
     cycle = 0;
   end
 
   always @(posedge clk_dfi) begin
     clk_par <= ~clk_par;
-    par_phase <= ~clk_par;
     cycle <= cycle + 1;
   end
 
@@ -173,7 +169,6 @@ module subchannel_four_state_tb;
     // Hold every input at 0, but the read lead at its reset value
     rst_dfi_n = 1'b0;
     rst_par_n = 1'b0;
-    scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     dfi_rddata = '0;

@@ -11,7 +11,6 @@ module scan_shift_tb;
   localparam int ERRORS_SHOWN = 4;
 
   logic             scan_clk;
-  logic             scan_mode;
   logic             scan_en;
   logic [PORTS-1:0] scan_in;
   logic [PORTS-1:0] scan_out;
@@ -31,10 +30,8 @@ module scan_shift_tb;
   subchannel u_dut (
     .clk_dfi   (scan_clk),
     .clk_par   (scan_clk),
-    .par_phase (1'b0),
     .rst_dfi_n (1'b1),
     .rst_par_n (1'b1),
-    .scan_mode (scan_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
@@ -54,7 +51,6 @@ module scan_shift_tb;
 
     errors = 0;
     scan_clk = 1'b0;
-    scan_mode = 1'b1;
     scan_en = 1'b1;
     scan_in = '0;
 
