@@ -1107,3 +1107,13 @@ model and prints its figures as ``FIGURE <name> <value>``.
 
 The bench runs and the cases they cover are listed in the Sorachi-ECC design
 review.
+
+Mutation testing of the block bench catches the sign-off bars' share of the
+drawn mutants. Every survivor got a stronger check, except two that no legal
+stimulus at the block's ports can show. The first holds the tag macro's
+enable open in scan mode: an idle bank never enables its macros, and the tag
+clear after the reset that must follow a shift rewrites every tag word. The
+second drops the bank's guard on the second beat of a write entry: that beat
+can be missing in the lookup cycle only while the bank's own clk_par reset is
+already asserted, so the write is cleared anyway. Neither is listed as
+caught by any bench.

@@ -56,3 +56,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "the register map's writable fields use bits 0 to 3 and 8 of the 32-bit write data"
