@@ -74,17 +74,24 @@ set_output_delay {*}$par_clock -max 900 [get_ports -filter "direction == output"
 set_output_delay {*}$par_clock -min 0 [get_ports -filter "direction == output" sched_*]
 
 # Register port, north centre
-# Write-data bits that no register reads get no delay, because with a
-# reference pin on the tree the timer takes such a port for an
-# unconstrained endpoint.
-set reg_inputs {}
+# Write-data bits that no register reads count from the clock's own edge,
+# because with a reference pin on the tree the timer takes such a port for
+# an unconstrained endpoint.
+set read_inputs {}
+set unread_inputs {}
 foreach port [get_ports -filter "direction == input" reg_*] {
-    if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]] > 0} {
-        lappend reg_inputs $port
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == input"]] > 0} {
+        lappend read_inputs $port
+    } else {
+        lappend unread_inputs $port
     }
 }
-set_input_delay {*}$reg_clock -max 2000 $reg_inputs
-set_input_delay {*}$reg_clock -min 0 $reg_inputs
+set_input_delay {*}$reg_clock -max 2000 $read_inputs
+set_input_delay {*}$reg_clock -min 0 $read_inputs
+if {[llength $unread_inputs] > 0} {
+    set_input_delay -clock clk_reg -max 2000 $unread_inputs
+    set_input_delay -clock clk_reg -min 0 $unread_inputs
+}
 set_output_delay {*}$reg_clock -max 2000 [get_ports -filter "direction == output" reg_*]
 set_output_delay {*}$reg_clock -min 0 [get_ports -filter "direction == output" reg_*]
 
@@ -99,9 +106,10 @@ set_output_delay {*}$dfi_clock -min 0 [get_ports scan_out*]
 # All three are asynchronous and only clear the first two flops of their
 # synchronizers, here and in the partitions. The bound below replaces their
 # recovery check, and the input delays only keep the ports from counting as
-# unconstrained.
-set_input_delay {*}$dfi_clock 0 [get_ports rst_dfi_n]
-set_input_delay {*}$par_clock 0 [get_ports rst_par_n]
-set_input_delay {*}$reg_clock 0 [get_ports rst_reg_n]
+# unconstrained. They count from the clock's own edge, because a reference
+# pin on the tree would add its latency to the bound.
+set_input_delay -clock clk_dfi 0 [get_ports rst_dfi_n]
+set_input_delay -clock clk_par 0 [get_ports rst_par_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency 600 -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]

@@ -22,6 +22,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # clk_dfi is held low, so that the clock multiplexers, whose gates take it
 # on more than one input, pass scan_clk alone
 set_case_analysis 0 [get_ports clk_dfi]
+# The dividers stop with clk_dfi, and the multiplexers then pass scan_clk
+# alone, with no gating check against the divided clocks
+set_case_analysis 0 [get_pins {u_clock_gen.u_par_buffer.u_buffer/Y u_clock_gen.u_reg_buffer.u_buffer/Y}]
 
 # Neighbours' drivers and loads
 if {![info exists ::abstract_view] || !$::abstract_view} {
@@ -41,13 +44,21 @@ set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 
 # Functional ports
 # Their values do not matter while shifting, but every path stays timed.
-# Inputs that nothing reads get no delay, because with a reference pin on
-# the tree the timer takes such a port for an unconstrained endpoint.
+# Inputs that nothing reads count from the clock's own edge, because with
+# a reference pin on the tree the timer takes such a port for an
+# unconstrained endpoint.
 set functional_inputs {}
+set unread_inputs {}
 foreach port [get_ports -filter "direction == input" {dfi* host* sched_* reg_*}] {
-    if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]] > 0} {
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == input"]] > 0} {
         lappend functional_inputs $port
+    } else {
+        lappend unread_inputs $port
     }
+}
+if {[llength $unread_inputs] > 0} {
+    set_input_delay -clock scan_clk -max 3000 $unread_inputs
+    set_input_delay -clock scan_clk -min 0 $unread_inputs
 }
 set functional_outputs [get_ports -filter "direction == output" {dfi* host* sched_* reg_*}]
 set_input_delay {*}$scan_clock -max 3000 $functional_inputs
