@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow on a committed tree. Times are at the slow
+corner (SS, 0.63 V, 100 C) with the 5% derates and the locked uncertainty.
+Before the clock tree the clocks are ideal with the planned insertion delay.
+Slack is in ps, areas in um2. A record file gives the reports behind every
+run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS setup (clock)
+     - TNS
+     - worst hold
+     - overflow
+     - router DRC
+     - cells
+     - cell area
+     - record
+   * - R1
+     - 8e81860
+     - subchannel
+     - synthesis, DECODERS 1 to 4
+     - -56 to -70 before repair (decoder divider)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 38,110 to 80,420
+     - 6,388 to 12,791
+     - ``r1_decoders.rst``
+   * - R2
+     - 43c3d56
+     - subchannel
+     - detailed placement
+     - +36.1 (clk_dfi), +23.7 (clk_par)
+     - 0
+     - +25.8
+     - 0 (trial global route)
+     - not routed
+     - 42,884
+     - 7,675.7
+     - ``r2_r3_first_placement.rst``
+   * - R3
+     - 43c3d56
+     - sorachi_ecc
+     - detailed placement
+     - +32.6 (clk_dfi), +301.2 (clk_par), +78.2 (clk_reg)
+     - 0
+     - +24.6
+     - 0 (trial global route)
+     - not routed
+     - 51,158
+     - 131,440 with the partitions and SRAMs
+     - ``r2_r3_first_placement.rst``
+   * - R4
+     - 285cf41
+     - subchannel
+     - routing, GDS, views
+     - +15.6 (clk_dfi), +0.4 (clk_par) by the flow; +20.6 by sign-off (R4s)
+     - 0
+     - -4.5 at FF by the flow (139 endpoints); +6.4 by sign-off (R4s)
+     - 0
+     - 0
+     - 53,835
+     - 8,668.9
+     - ``r4_partition_route.rst``
