@@ -70,3 +70,15 @@ run that decided something.
      - 53,835
      - 8,668.9
      - ``r4_partition_route.rst``
+   * - R4s
+     - one revision of the clock-tree and routing scripts before 285cf41
+     - subchannel
+     - sign-off placement, routing, antenna, slack, clocks, electrical
+     - +20.6 (func, SS)
+     - 0
+     - +6.4 (func, FF)
+     - n/a
+     - 0
+     - 53,835
+     - 8,668.9
+     - ``r4_partition_route.rst``

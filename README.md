@@ -13,7 +13,7 @@ scheduler port and the register block. It is built in the ASAP7 kit at a
 
 ![Routed subchannel partition, M1 to M6](doc/images/subchannel.png)
 
-The picture shows the routed `subchannel` partition (103 x 134 um) from run R4.
+The picture shows the routed `subchannel` partition (103 x 134 um) of run R4s.
 
 ## Status
 
@@ -23,16 +23,19 @@ signed off**: no whole sign-off run has passed at either level yet.
 
 | target (specification's limit) | limit | measured | run |
 | --- | --- | --- | --- |
-| line-pair rate of the slowest partition | at least 32 GB/s | 32.00 GB/s | block bench workload, commit 1216d53 |
-| clean read latency, last DFI beat to last host beat | at most 8 cycles | 5 cycles | block bench workload, commit 1216d53 |
-| corrected-pair interval times decoders | at most 16 | 16.0 x 1 | block bench workload, commit 1216d53 |
+| line-pair rate of the slowest partition | at least 32 GB/s | 32.00 GB/s | sign-off bench check, commit 285cf41 |
+| clean read latency, last DFI beat to last host beat | at most 8 cycles | 5 cycles | sign-off bench check, commit 285cf41 |
+| corrected-pair interval times decoders | at most 16 | 16.0 x 1 | sign-off bench check, commit 285cf41 |
 | decoders per partition | 1 to 4 | 1 | RTL, run R1 |
+| line-pair rate with a working set larger than the cache | none | 3.84 GB/s | sign-off bench check, commit 285cf41 |
+| corrected-pair interval with a working set larger than the cache | none | 46.8 cycles | sign-off bench check, commit 285cf41 |
+| port budgets (DFI 400, host 450, scheduler 900, register 2,000 ps) | as written in both modes | early sign-off sdc check passes at both levels | CI steps, commit 6d1119b |
 | partition setup at SS, 1 GHz, 5% OCV | no negative slack | +20.6 ps (sign-off slack check) | R4s, routed |
 | partition hold at SS and FF | no negative slack | +6.4 ps at FF by sign-off; -4.5 ps by the flow's own estimate | R4s, R4 |
 | top setup at SS | no negative slack | +32.6 ps (clk_dfi), ideal clocks | R3, placed only |
 | partition utilization | 52% | 52.0% at floorplan, 62.9% routed, with the clock tree and repair buffers | R2, R4s |
 | plain channels | at most 12 um | 10.03 um | R3 floorplan check |
-| clk_dfi insertion delay | at most 600 ps | 222 to 279 ps inside the partition; top not built | R4 |
+| clk_dfi insertion delay | at most 600 ps | 222 to 279 ps inside the partition; the top's trees are not built yet | R4 |
 | skew within a domain | at most 100 ps | 99.3 ps in the partition (sign-off figure) | R4s |
 | SLVT share of instances | at most 28% | 7.1% partition, 3.1% top | R4, R3 |
 | static IR drop per rail | at most 3% (0.6% partition, 2.4% top) | not run yet | |
@@ -60,7 +63,7 @@ Open, each with its reason:
   second beat of a write entry (see the specification, section Verification).
 - The top holds 51,158 cells after placement, of which 10,253 are port
   buffers, against a plan of 16,000 to 28,000 of its own; the synthesized
-  netlist (29,037 cells) is within the size check.
+  netlist (29,279 cells at commit 6d1119b) is within the size check.
 - IR drop, flat timing across the hierarchy, ratio-path skew and the clean
   read latency on the routed database are not measured yet.
 
