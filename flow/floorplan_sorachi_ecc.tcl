@@ -47,6 +47,49 @@ lassign [size_of fakeram7_64x28] tag_width tag_height
 set channel [on_sites 6.0]
 set edge_channel [on_rows 10.0]
 
+# Partition pins on the top's tracks
+# The partition's pins lie on its own M5 (north and south) and M4 (east and
+# west) tracks. It is placed where these fall on the top's tracks as well,
+# so that the top's wires reach every pin without a jog in the channel.
+foreach mterm [[$db findMaster $partition] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M5" && ![info exists pin_x]} {
+            set pin_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        }
+        if {$layer eq "M4" && ![info exists pin_y]} {
+            set pin_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        }
+    }
+}
+
+proc on_track {value pitch offset} {
+    set phase [expr {fmod($value - $offset, $pitch)}]
+    return [expr {min(abs($phase), abs($pitch - abs($phase))) < 0.001}]
+}
+
+# Nearest site from x at which the partition's M5 pins meet the top's tracks
+proc partition_x {x orientation} {
+    global site_width partition_width pin_x m5_pitch m5_offset
+    set x [on_sites $x]
+    for {set step 0} {$step < 16} {incr step} {
+        foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+            set pin [expr {$orientation eq "MY" ? $candidate + $partition_width - $pin_x : $candidate + $pin_x}]
+            if {[on_track $pin $m5_pitch $m5_offset]} {
+                return $candidate
+            }
+        }
+    }
+    error "floorplan: no site near $x puts the partition's pins on the M5 tracks"
+}
+
+while {![on_track [expr {$edge_channel + $pin_y}] $m4_pitch $m4_offset]} {
+    set edge_channel [expr {$edge_channel + $row_height}]
+}
+
 # Centre, from west to east: bank logic against the outer SRAM column's pins,
 # the outer and inner columns back to back, bank logic against the inner
 # column's pins, and the shared logic in the middle. The east half mirrors it.
@@ -84,8 +127,9 @@ foreach inst [$block getInsts] {
     } else {
         set x [expr {$east_start + ($index - $partition_count / 2) * ($partition_width + $channel)}]
     }
-    place_macro -macro_name [$inst getName] -location [list [on_sites $x] $edge_channel] \
-        -orientation [macro_orientation [$inst getName]]
+    set orientation [macro_orientation [$inst getName]]
+    place_macro -macro_name [$inst getName] -location [list [partition_x $x $orientation] $edge_channel] \
+        -orientation $orientation
 }
 
 # SRAMs

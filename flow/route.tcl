@@ -3,6 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/timing.tcl
 set design $::env(DESIGN)
+source [file dirname [info script]]/closure_$design.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $layout_threads
 
@@ -17,7 +18,7 @@ set_routing_layers -signal [dict get $signal_layers $design] -clock [dict get $c
 set reports $build_dir/reports
 
 # Global route
-# It stops on overflow, and the congestion report shows where.
+# The congestion report lists every gcell edge that overflows.
 set_global_routing_layer_adjustment [dict get $signal_layers $design] $routing_adjustment
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -26,7 +27,8 @@ report_stage global_route $reports $design
 # Repair on the global routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin \
+    -max_buffer_percent $hold_buffers -warn_on_max_buffer_count
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -50,7 +52,8 @@ for {set round 1} {$round <= $routed_hold_rounds} {incr round} {
     write_spef $build_dir/route.spef
     read_spef $build_dir/route.spef
     global_route -start_incremental
-    repair_timing -hold -hold_margin $routed_hold_margin
+    repair_timing -hold -hold_margin $routed_hold_margin \
+        -max_buffer_percent $hold_buffers -warn_on_max_buffer_count
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $reports/congestion_routed.rpt

@@ -110,12 +110,6 @@ proc design_gds {design} {
     return [list $build_root/$partition/final.gds]
 }
 
-# Modes and corners from the clock tree on
-# Each mode is timed at the slow and the fast corner in a scene of its own,
-# as sign-off times them, so that hold is repaired in scan shift too and each
-# corner reads the constraints with its own divider delay.
-set timing_scenes {func slow func fast shift slow shift fast}
-
 proc read_libraries {design} {
     set files {}
     foreach corner {slow fast} {
@@ -250,9 +244,6 @@ set clock_balance 10
 set clock_delay_cell BUFx4_ASAP7_75t_R
 set sram_clock_cell BUFx4_ASAP7_75t_SL
 set setup_margin 10
-set hold_margin 20
-set routed_hold_margin 5
-set routed_hold_rounds 1
 
 # Routing
 set routing_adjustment 0.25

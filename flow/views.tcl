@@ -34,6 +34,34 @@ write_timing_model -scene func_$corner -library_name ${design}_$corner $view_dir
 # Abstract, netlist and constraints by mode, once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+    # Clip the obstructions to the outline
+    # The rails of the first and last rows reach half their width beyond the
+    # outline, and so would the obstructions, over the approach to every pin
+    # at the north and south edges.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set width [expr {double([[$block getDieArea] dx]) / $dbu}]
+    set height [expr {double([[$block getDieArea] dy]) / $dbu}]
+    set file [open $view_dir/$design.lef]
+    set lines [split [read $file] \n]
+    close $file
+    set clipped {}
+    set in_obstructions 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstructions 1
+        } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+            set in_obstructions 0
+        } elseif {$in_obstructions && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(.*)$} $line -> head x0 y0 x1 y1 tail]} {
+            set line [format "%s%g %g %g %g%s" $head [expr {max($x0, 0)}] [expr {max($y0, 0)}] \
+                [expr {min($x1, $width)}] [expr {min($y1, $height)}] $tail]
+        }
+        lappend clipped $line
+    }
+    set file [open $view_dir/$design.lef w]
+    puts -nonewline $file [join $clipped \n]
+    close $file
     write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $view_dir/$design.v
     read_scenes $design [list shift $corner]
     write_sdc -mode func_$corner $view_dir/${design}_func.sdc
