@@ -42,11 +42,20 @@ endef
 # While the top's trees are built, the divider registers are off the
 # clk_dfi tree, so the divided clocks have no path from their master
 # (STA-1062).
-# The partitions' timing views cannot tell that clk_par and par_phase switch
-# together, nor what the lane inputs tied at the ends of the rows do inside.
-# Both notes are expected at the top.
+# The partitions' timing views cannot tell what the lane inputs tied at the
+# ends of the rows do inside, which the top notes (STA-3792, STA-3793).
 LAYOUT_ALLOW_subchannel := --allow STA-1122,STA-9719,GRT-0041,ANT-9700,DRT-9890
 LAYOUT_ALLOW_sorachi_ecc := --allow STA-1122,STA-9719,GRT-0041,ANT-9700,DRT-9890,STA-1062,STA-3792,STA-3793
+
+# Flat timing of the block: $(call flat_timing,MODE,CORNER,LOG[,VARIABLES])
+# The top's database holds the partition's abstract as a library cell, which
+# the flat link replaces with the partition's netlist (STA-3480).
+define flat_timing
+	mkdir -p $(dir $(3))
+	MODE=$(1) CORNER=$(2) $(4) laypnr --no-guess --allow STA-3480 -no_init -exit flow/flat_timing.tcl > $(3) 2>&1 \
+		|| { grep -E '^flat: |ERROR' $(3) | tail -40; exit 1; }
+	grep -E '^flat: ' $(3)
+endef
 
 # Equivalence: $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES_DIR,CLOCKS,SOURCES)
 define equivalence
