@@ -127,18 +127,43 @@ doc/images/%.png: $(BUILD)/%/route.done flow/picture.tcl
 		openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 		|| { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 
-# Sign-off of both levels, built to GDS, the partition first
+# Project checks on the routed levels: SLVT share, utilization and channels
+check-final-$(PARTITION): $(BUILD)/$(PARTITION)/route.done flow/check_final.tcl
+	$(call layout,$(PARTITION),check_final,flow/check_final.tcl,$(BUILD)/$(PARTITION)/logs/check_final.log)
+check-final-$(BLOCK): $(BUILD)/$(BLOCK)/route.done $(BUILD)/$(PARTITION)/route.done flow/check_final.tcl
+	$(call layout,$(BLOCK),check_final,flow/check_final.tcl,$(BUILD)/$(BLOCK)/logs/check_final.log)
+
+# Flat timing of the block, insertion delay and skew, one session a mode
+# and corner, two at a time
+FLAT_DIR := $(BUILD)/$(BLOCK)/flat
+FLAT_INPUTS := $(BUILD)/$(BLOCK)/route.done $(BUILD)/$(PARTITION)/views.done flow/flat_timing.tcl \
+	$(COMMON) $(call MODES,$(BLOCK))
+$(FLAT_DIR)/%.done: $(FLAT_INPUTS)
+	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_DIR)/$*.log,FLAT_DIR=$(abspath $(FLAT_DIR)))
+	@touch $@
+flat-timing: $(FLAT_DIR)/func_slow.done $(FLAT_DIR)/shift_slow.done .WAIT \
+	$(FLAT_DIR)/func_fast.done $(FLAT_DIR)/shift_fast.done
+
+# Static IR drop feed points of the top, from its routed grid
+bumps: $(BUILD)/$(BLOCK)/route.done flow/bumps.py
+	$(PYTHON_EXE) flow/bumps.py --def $(BUILD)/$(BLOCK)/final.def --out signoff/$(BLOCK).bumps.toml > /dev/null
+
+# Sign-off of both levels, built to GDS, the partition first, then the
+# project's own scripts
+OWN_CHECKS := scan-shift-$(PARTITION) scan-shift-$(BLOCK) four-state gate-sim-$(PARTITION) gate-sim-$(BLOCK) \
+	check-final-$(PARTITION) check-final-$(BLOCK) flat-timing
 signoff: $(BUILD)/$(PARTITION)/gds.done $(BUILD)/$(BLOCK)/gds.done
 	signoff run signoff/$(PARTITION).toml
 	signoff run signoff/$(BLOCK).toml
-	$(MAKE) --no-print-directory scan-shift-$(PARTITION) four-state
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
 
-.PHONY: FORCE ci-flow views-$(PARTITION) equivalence-$(PARTITION) pictures signoff $(foreach level,$(LEVELS),check-$(level)) \
+.PHONY: FORCE ci-flow views-$(PARTITION) equivalence-$(PARTITION) pictures signoff bumps flat-timing \
+	check-final-$(PARTITION) check-final-$(BLOCK) $(foreach level,$(LEVELS),check-$(level)) \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
 .DELETE_ON_ERROR:
 

@@ -23,22 +23,33 @@ early-$(PARTITION): $(BUILD)/$(PARTITION)/scan_stitch.done
 early-$(BLOCK): $(BUILD)/$(BLOCK)/synth.done
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/$(BLOCK)/synth/$(BLOCK).v
 
-# Scan shift through every partition chain, and unknown outputs after reset
+# Scan shift through every chain, and unknown outputs after reset
 scan-shift-$(PARTITION): $(BUILD)/$(PARTITION)/scan_stitch.done
 	tools/scan_shift.sh $(BUILD)/$(PARTITION)/$(PARTITION).stitched.v $(BUILD)/$(PARTITION)/scan_chains.txt $(BUILD)/dft/scan_shift
+scan-shift-$(BLOCK): $(BUILD)/$(PARTITION)/scan_stitch.done $(BUILD)/$(BLOCK)/scan_stitch.done
+	tools/scan_shift.sh --top $(BUILD)/$(BLOCK)/$(BLOCK).stitched.v $(BUILD)/$(BLOCK)/scan_chains.txt \
+		$(BUILD)/$(PARTITION)/$(PARTITION).stitched.v $(BUILD)/$(PARTITION)/scan_chains.txt $(BUILD)/dft/scan_shift_$(BLOCK)
 four-state:
 	tools/four_state.sh $(BUILD)/dft/four_state
 	tools/four_state.sh --partition rtl $(BUILD)/dft/four_state_partition
+
+# Block bench on the routed netlists: every run, with the clean read latency
+gate-sim-$(PARTITION): $(BUILD)/$(PARTITION)/views.done
+	tools/gate_sim.sh --partition $(BUILD)/$(PARTITION)/views/$(PARTITION).v --every-run $(BUILD)/gatesim/$(PARTITION)
+gate-sim-$(BLOCK): $(BUILD)/$(PARTITION)/views.done $(BUILD)/$(BLOCK)/route.done
+	tools/gate_sim.sh --partition $(BUILD)/$(PARTITION)/views/$(PARTITION).v \
+		--top-layout $(BUILD)/$(BLOCK)/final.odb --every-run $(BUILD)/gatesim/$(BLOCK)
 
 # Murphi models (outside CI: they take several minutes)
 model:
 	$(MAKE) -C model murphi
 
 CI_STEPS := model-test unit four-state signoff-function-$(BLOCK) signoff-function-$(PARTITION) \
-	ci-flow scan-shift-$(PARTITION) early-$(PARTITION) early-$(BLOCK)
+	ci-flow scan-shift-$(PARTITION) early-$(PARTITION) early-$(BLOCK) scan-shift-$(BLOCK) gate-sim-$(PARTITION)
 
 ci:
 	@bash scripts/ci.sh $(CI_STEPS)
 
 .PHONY: model-test unit $(UNIT_BENCHES:%=unit-%) signoff-function-$(BLOCK) signoff-function-$(PARTITION) \
-	early-$(PARTITION) early-$(BLOCK) scan-shift-$(PARTITION) four-state model ci
+	early-$(PARTITION) early-$(BLOCK) scan-shift-$(PARTITION) scan-shift-$(BLOCK) gate-sim-$(PARTITION) \
+	gate-sim-$(BLOCK) four-state model ci

@@ -67,7 +67,9 @@ set_output_delay {*}$scan_clock -max 3000 $functional_outputs
 set_output_delay {*}$scan_clock -min 0 $functional_outputs
 
 # Resets
-# Asynchronous, as in the functional mode.
-set_input_delay {*}$scan_clock 0 [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
+# Asynchronous, as in the functional mode. The input delay counts from the
+# clock's own edge, because a reference pin on the tree would add its
+# latency to the bound.
+set_input_delay -clock scan_clk 0 [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
 set_max_delay -ignore_clock_latency 600 -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]

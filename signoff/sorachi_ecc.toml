@@ -1,4 +1,4 @@
-include = "signoff/sorachi_ecc.limits.toml"
+include = ["signoff/sorachi_ecc.limits.toml", "signoff/sorachi_ecc.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -42,6 +42,12 @@ scheme = "reset"
 from = ["rst_dfi_n", "rst_par_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each domain's asynchronous reset input, synchronized locally"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfi_n", "rst_par_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "the same reset inputs in scan shift, where scan_clk clocks each domain's synchronizer"
 
 # Test ports, south edge, idle in the functional mode
 [[timing.port]]

@@ -29,6 +29,12 @@ from = ["rst_dfi_n", "rst_par_n"]
 modes = ["func"]
 reason = "each domain's asynchronous reset input, synchronized locally"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfi_n", "rst_par_n"]
+modes = ["shift"]
+reason = "the same reset inputs in scan shift, where scan_clk clocks each domain's synchronizer"
+
 # Partition port budgets, from the block's budgets less the top's channel
 # wire, and from the check-symbol path split between the lanes
 [[timing.port]]
