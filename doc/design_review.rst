@@ -300,6 +300,17 @@ Model checking.
      - ``tb/unit/write_credit_tb.sv`` (loop at most 14 cycles, stream at
        least 32 GB/s), ``+test=workload`` (data writes alone on
        subchannels 0 and 7), cycle-level model (P2, P7)
+   * - IR-8
+     - With the top's clock trees built, ``dfi_sync`` missed setup at the
+       divider registers by 128 ps at SS (run R6). Its budget counts from
+       the mean arrival of the ``clk_dfi`` registers, about 580 ps, while
+       the dividers are clocked from the tree's root at about 50 ps.
+     - serious
+     - ``clock_gen`` registers ``dfi_sync`` on an ordinary leaf first, so
+       every realignment comes one ``clk_dfi`` cycle later (the interface,
+       section Clocks and dfi_sync).
+     - ``tb/unit/clock_gen_tb.sv``, ``+test=sync``, and the top's slack in
+       the flow and at sign-off
 
 The write-credit unit bench and the workload run measured IR-7 before and
 after the change. On the earlier RTL the unit bench fails and the workload's

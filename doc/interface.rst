@@ -527,17 +527,18 @@ Clocks and dfi_sync
 
 ``clock_gen`` divides ``clk_dfi`` by 2 for ``clk_par`` and by 4 for
 ``clk_reg``. The divider counters and a 2-bit reference counter have no
-reset. ``dfi_sync`` is sampled on ``clk_dfi``. When it is 1 in cycle E-1
-(sampled at edge E) the dividers realign as follows.
+reset. ``dfi_sync`` is registered on ``clk_dfi`` before it reaches them.
+When it is 1 in cycle E-1 (sampled at edge E), the dividers realign at edge
+E+1 as follows.
 
 .. table::
 
    =================================  =================================================
-   divider state in cycle E-1         next rising edge
+   divider state in cycle E           next rising edge
    =================================  =================================================
-   ``clk_par``, any                   E+1 (a low phase can only be stretched)
-   ``clk_reg`` counter 0 or 1 (low)   E+1, the low phase stretched by at most one cycle
-   ``clk_reg`` counter 2 or 3 (high)  E+5, after the high phase completes normally
+   ``clk_par``, any                   E+2 (a low phase can only be stretched)
+   ``clk_reg`` counter 0 or 1 (low)   E+2, the low phase stretched by at most one cycle
+   ``clk_reg`` counter 2 or 3 (high)  E+6, after the high phase completes normally
    already in phase                   unchanged
    =================================  =================================================
 

@@ -748,7 +748,10 @@ Clocks
 
 The dividers have no reset. A 2-bit reference counter and the divider
 counters are realigned by ``dfi_sync`` and a pulse only ever stretches a
-phase, never shortens it. The shortest ``clk_par`` and ``clk_reg`` periods
+phase, never shortens it. The pulse is registered on an ordinary leaf of the
+``clk_dfi`` tree first, because the divider registers are clocked from the
+tree's root, about 500 ps ahead of the registers that the DFI budget counts
+from, and the port could not meet them directly. The shortest ``clk_par`` and ``clk_reg`` periods
 therefore stay at 2 ns and 4 ns. The realignment cycle by cycle is given in
 the interface, section Clocks and dfi_sync. Until the first pulse the
 dividers are unknown in four-state simulation, and an unknown counter is

@@ -18,6 +18,7 @@ module clock_gen (
   logic [1:0] divider_reference_next;
   logic       par_divided;
   logic       reg_divided;
+  logic       sync_pulse;
 
   // Select the clk_dfi tree source
   clock_mux u_dfi_mux (
@@ -27,9 +28,17 @@ module clock_gen (
     .muxed_clk (clk_dfi_tree)
   );
 
-  // Divide by two, restarting low on dfi_sync
+  // Register dfi_sync on the clock tree's leaves
+  // The divider registers sit at the root of the clk_dfi tree, about 500 ps
+  // ahead of the registers that the port budget counts from, so the pulse
+  // reaches them through a register of its own.
+  always_ff @(posedge clk_dfi_tree) begin
+    sync_pulse <= dfi_sync;
+  end
+
+  // Divide by two, restarting low on a sync pulse
   always_comb begin
-    if (dfi_sync) begin
+    if (sync_pulse) begin
       divider_par_next = 1'b0;
     end else begin
       divider_par_next = ~divider_par;
@@ -40,9 +49,9 @@ module clock_gen (
   // The divider reaches the phase held in the reference counter only by
   // finishing a high phase or holding a low one, so no clk_reg phase is ever
   // shorter than 2 ns. An unknown divider takes the low branch, which lets
-  // the first dfi_sync pulse clear it in four-state simulation.
+  // the first sync pulse clear it in four-state simulation.
   always_comb begin
-    if (dfi_sync) begin
+    if (sync_pulse) begin
       divider_reference_next = 2'd1;
       if (divider_reg[1]) begin
         divider_reg_next = divider_reg + 2'd1;

@@ -289,8 +289,11 @@ module sorachi_ecc_tb;
   );
 
   // Divided clocks as the ports see them
+  // dfi_sync is registered ahead of the dividers, so a pulse sampled at edge
+  // E realigns them at edge E+1 from their state in cycle E.
   logic par_level;
   logic [1:0] reg_count;
+  logic sync_sampled = 0;
   int reg_hold_until = -1;
   int sync_pulses;
   int last_par_rise = -100;
@@ -302,7 +305,7 @@ module sorachi_ecc_tb;
     cycle++;
     old_par = par_level;
     old_reg = reg_count[1];
-    if (dfi_sync) begin
+    if (sync_sampled) begin
       par_level = 0;
       if (sync_pulses == 0) begin
         last_par_rise = -100;
@@ -327,6 +330,7 @@ module sorachi_ecc_tb;
       end else
         reg_count = reg_count + 1;
     end
+    sync_sampled = dfi_sync;
     par_edge = !old_par && par_level;
     reg_edge = !old_reg && reg_count[1];
 
@@ -590,8 +594,9 @@ module sorachi_ecc_tb;
     dfi_sync = 1;
     wait_cycles(1);
     dfi_sync = 0;
+    wait_cycles(1);
     clocks_known = 1;
-    wait_cycles(7);
+    wait_cycles(6);
     dfi_sync = 1;
     wait_cycles(1);
     dfi_sync = 0;
@@ -1041,13 +1046,13 @@ module sorachi_ecc_tb;
     join_none
     foreach (phases[i]) begin
       wait_cycles(150);
-      while (reg_count != 2'(phases[i]))
+      while (reg_count != 2'(phases[i] - 1))
         wait_cycles(1);
-      $display("cycle %0d: dfi_sync with clk_reg count %0d and clk_par %0s", cycle, phases[i],
-               par_level ? "high" : "low (out of phase)");
       dfi_sync = 1;
       wait_cycles(1);
       dfi_sync = 0;
+      $display("cycle %0d: dfi_sync sampled with clk_reg count %0d and clk_par %0s", cycle, reg_count,
+               par_level ? "high" : "low (out of phase)");
     end
     wait_cycles(200);
     polling = 0;

@@ -54,9 +54,13 @@ module clock_gen_tb;
   // Check each cycle against the dfi_sync rules
   // Levels are sampled in the middle of each clk_dfi cycle. A rising edge of
   // a divided clock at edge k shows as low in cycle k-1 and high in cycle k.
+  // A pulse sampled at edge E realigns the dividers at edge E+1, so the next
+  // rising edges follow from the levels seen in cycle E.
   logic par_previous;
   logic reg_previous;
   logic sync_previous;
+  logic sync_before;
+  int   known_from;
   int   par_expected_rise;
   int   reg_expected_rise;
   int   reg_rise_count;
@@ -64,6 +68,7 @@ module clock_gen_tb;
   int   pulses_reg_high;
 
   initial begin
+    known_from = -1;
     par_expected_rise = -1;
     reg_expected_rise = -1;
     reg_rise_count = 0;
@@ -82,52 +87,62 @@ module clock_gen_tb;
     end
 
     if (checking) begin
-      if ($isunknown({clk_par, clk_reg, clk_dfi_tree})) begin
+      if (known_from >= 0 && cycle >= known_from && $isunknown({clk_par, clk_reg, clk_dfi_tree})) begin
         fail("unknown clock output after the first dfi_sync");
       end
 
-      if (sync_previous === 1'b1) begin
+      // Forbid a rise at the realigning edge
+      if (sync_before === 1'b1) begin
         if (par_rose) begin
-          fail("clk_par rose at the edge that sampled dfi_sync");
+          fail("clk_par rose at the edge after the one that sampled dfi_sync");
         end
         if (reg_rose) begin
-          fail("clk_reg rose at the edge that sampled dfi_sync");
-        end
-        par_expected_rise = cycle + 1;
-        if (reg_previous === 1'b1) begin
-          reg_expected_rise = cycle + 5;
-          pulses_reg_high++;
-        end else begin
-          reg_expected_rise = cycle + 1;
-          pulses_reg_low++;
-        end
-      end else begin
-        if (par_expected_rise >= 0) begin
-          if (cycle == par_expected_rise) begin
-            if (!par_rose) begin
-              fail("clk_par did not rise when expected");
-            end
-            par_expected_rise = cycle + 2;
-          end else if (par_rose) begin
-            fail($sformatf("clk_par rose early, expected at %0d", par_expected_rise));
-          end
-        end
-        if (reg_expected_rise >= 0) begin
-          if (cycle == reg_expected_rise) begin
-            if (!reg_rose) begin
-              fail("clk_reg did not rise when expected");
-            end
-            reg_expected_rise = cycle + 4;
-          end else if (reg_rose) begin
-            fail($sformatf("clk_reg rose early, expected at %0d", reg_expected_rise));
-          end
+          fail("clk_reg rose at the edge after the one that sampled dfi_sync");
         end
       end
 
+      // Compare with the expected rising edges
+      if (par_expected_rise >= 0) begin
+        if (cycle == par_expected_rise) begin
+          if (!par_rose) begin
+            fail("clk_par did not rise when expected");
+          end
+          par_expected_rise = cycle + 2;
+        end else if (par_rose) begin
+          fail($sformatf("clk_par rose early, expected at %0d", par_expected_rise));
+        end
+      end
+      if (reg_expected_rise >= 0) begin
+        if (cycle == reg_expected_rise) begin
+          if (!reg_rose) begin
+            fail("clk_reg did not rise when expected");
+          end
+          reg_expected_rise = cycle + 4;
+        end else if (reg_rose) begin
+          fail($sformatf("clk_reg rose early, expected at %0d", reg_expected_rise));
+        end
+      end
+
+      // Expect new edges after a pulse sampled at this edge
+      // An unknown clk_reg counts as low, as before the first pulse.
+      if (sync_previous === 1'b1) begin
+        if (known_from < 0) begin
+          known_from = cycle + 1;
+        end
+        par_expected_rise = cycle + 2;
+        if (clk_reg === 1'b1) begin
+          reg_expected_rise = cycle + 6;
+          pulses_reg_high++;
+        end else begin
+          reg_expected_rise = cycle + 2;
+          pulses_reg_low++;
+        end
+      end
     end
 
     par_previous = clk_par;
     reg_previous = clk_reg;
+    sync_before = sync_previous;
     sync_previous = dfi_sync;
   end
 
@@ -199,13 +214,14 @@ module clock_gen_tb;
     repeat (count) @(posedge clk_dfi);
   endtask
 
-  // Wait until the next cycle is at the given clk_reg count (2 and 3 high)
+  // Wait until a pulse started now is sampled at the given clk_reg count
+  // The count is that of the sampling cycle, two cycles on (2 and 3 high).
   task automatic align_reg(input int phase);
     int rise_cycle;
     @(posedge clk_reg);
     #(HALF_DFI / 4);
     rise_cycle = cycle;
-    while ((cycle + 1 - rise_cycle + 2) % 4 != phase) begin
+    while ((cycle + 2 - rise_cycle + 2) % 4 != phase) begin
       @(posedge clk_dfi);
       #(HALF_DFI / 4);
     end
@@ -245,13 +261,14 @@ module clock_gen_tb;
              pulses_reg_low, pulses_reg_high, errors);
 
     // Pulse in phase every 8 cycles and count clk_reg edges
+    // Each pulse is sampled at count 0, whose clk_reg edge is due two cycles
+    // later anyway, so the 64 cycles must hold exactly 16 rising edges.
     align_reg(0);
     reg_rise_count = 0;
     for (int index = 0; index < 8; index++) begin
       pulse(1);
-      wait_cycles(7);
+      wait_cycles(6);
     end
-    wait_cycles(1);
     if (reg_rise_count != 16) begin
       fail($sformatf("in-phase pulses changed clk_reg: %0d rising edges in 64 cycles", reg_rise_count));
     end
