@@ -183,8 +183,12 @@ set macro_halo 2.0
 
 # Partition power grid
 # M5 and M6 carry a VDD and a VSS strap in each pitch. Pins on the north and
-# south edges keep clear of the M5 straps, which run to the die edge.
+# south edges keep clear of the M5 straps, which run to the die edge. M6 has
+# twice as many straps as M5, because the drop along the M5 straps between
+# M6 crossings took most of the partition's 0.6% at a 10.8 um M6 pitch.
+# Wider M5 straps lose their vias to the edge rows under the pins.
 set strap_pitch 10.8
+set m6_strap_pitch 5.4
 set m5_strap_width 0.12
 set m5_strap_spacing 0.096
 set m5_strap_offset 2.7
