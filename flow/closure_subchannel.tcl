@@ -13,3 +13,6 @@ set hold_margin 20
 set hold_buffers 20
 set routed_hold_margin 5
 set routed_hold_rounds 1
+
+# Clock balance pads
+set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
