@@ -172,17 +172,21 @@ foreach delay {max min} {
     }
 }
 
-# Late arrival of each clock at its registers
-# Every figure below takes the late arrival at each clock pin, with the late
-# derate on the whole path, so skew carries no early-late pessimism and needs
-# no reconvergence credit. The spread from the earliest early arrival to the
+# Arrival of each clock at its registers
+# Skew takes the late arrival at each clock pin, with the late derate on the
+# whole path, so it carries no early-late pessimism and needs no
+# reconvergence credit. The spread from the earliest early arrival to the
 # latest late one, as report_clock_latency gives it, is printed beside it.
+# Insertion delay is the tree's own delay, midway between the early and the
+# late arrival, so that the derates, which are timing margins, stay out of
+# it. The latest late arrival is printed beside it.
 # SRAM clock pins, clock gates and the dividers are no registers of the tree,
 # and are left out.
 set arrivals {}
 set sinks {}
 set clock_pins {}
 set earliest {}
+set nominal {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
@@ -203,6 +207,7 @@ foreach clock [all_clocks] {
             error "flat: no arrival of $name at [get_full_name $pin]"
         }
         dict set arrivals $name [get_full_name $pin] [expr {$late - $rise}]
+        dict set nominal $name [get_full_name $pin] [expr {($early + $late) / 2 - $rise}]
         if {![dict exists $earliest $name] || $early - $rise < [dict get $earliest $name]} {
             dict set earliest $name [expr {$early - $rise}]
         }
@@ -228,13 +233,17 @@ foreach clock [all_clocks] {
     set skew [expr {$last - $first}]
     set spread [expr {$last - [dict get $earliest $name]}]
     set count [dict size [dict get $arrivals $name]]
+    set delays [lsort -real [dict values [dict get $nominal $name]]]
+    set shortest [lindex $delays 0]
+    set longest [lindex $delays end]
     if {![dict exists $insertion_limits $name]} {
-        note [format "insertion %s min %.1f max %.1f registers %d" $name $first $last $count]
+        note [format "insertion %s min %.1f max %.1f late %.1f registers %d" $name $shortest $longest $last $count]
         note [format "skew %s %.1f spread %.1f" $name $skew $spread]
     } else {
         set cap [dict get $insertion_limits $name]
-        set verdict [expr {$last <= $cap ? "pass" : "fail"}]
-        note [format "insertion %s min %.1f max %.1f registers %d limit %s %s" $name $first $last $count $cap $verdict]
+        set verdict [expr {$longest <= $cap ? "pass" : "fail"}]
+        note [format "insertion %s min %.1f max %.1f late %.1f registers %d limit %s %s" $name $shortest $longest \
+            $last $count $cap $verdict]
         if {$verdict eq "fail"} {
             lappend failures insertion
         }
