@@ -8,7 +8,8 @@
 
 set -euo pipefail
 out=$(realpath -m "$1")
-kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+# The flow's platform, as flow/settings.tcl takes it
+kit=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
 models=$(ls "$kit"/asap7sc7p5t_*_RVT_*.v)
 mkdir -p "$out"
 
