@@ -38,14 +38,28 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_dfi_n", "rst_par_n", "rst_reg_n"]
+scheme = "other"
+from = ["rst_dfi_n", "rst_par_n"]
+to = ["u_subchannel*"]
 modes = ["func"]
-reason = "each domain's asynchronous reset input, synchronized locally"
+reason = "each partition synchronizes its resets itself, which its own sign-off run checks as scheme reset"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_dfi_n", "rst_par_n", "rst_reg_n"]
+from = ["rst_par_n", "rst_reg_n"]
+modes = ["func"]
+reason = "the top's own synchronizers of its clk_par and clk_reg resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dfi_n", "rst_par_n"]
+to = ["u_subchannel*"]
+modes = ["shift"]
+reason = "the partitions' own synchronizers in scan shift, checked by the partition's sign-off run"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_par_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "the same reset inputs in scan shift, where scan_clk clocks each domain's synchronizer"
 
