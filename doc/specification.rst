@@ -983,6 +983,29 @@ it, so both clocks reach the ratio-path registers together.
    margin                                     50           165          165
    =========================================  ===========  ===========  ===========
 
+The built trees (run R8) follow the plan with a longer trunk and a
+shorter partition tree. The divider stage takes 121 ps at SS, so the
+partitions' own clk_par offset of about 97 ps leaves little for the trunk
+to take up.
+
+.. table:: Built trees at SS (ps, from the ``clk_dfi`` port, without derates)
+
+   ===========================================  ===========  ===========  ===========
+   segment                                      ``clk_dfi``  ``clk_par``  ``clk_reg``
+   ===========================================  ===========  ===========  ===========
+   port, multiplexer and divider stage          48           169          181
+   trunk to partition pins                      268          266          none
+   partition pins                               316          435          none
+   tree in the partition, mean                  268          150          none
+   registers, flat timing, earliest to latest   524 to 591   528 to 602   581 to 588
+   cap                                          600          715          715
+   skew within the domain, flat timing          64           77           7
+   ===========================================  ===========  ===========  ===========
+
+The top's own registers hang on the trunks, and delay pads on their core
+trees bring them to the partitions' registers. The worst ratio-path pair
+differs by 75 ps at SS.
+
 Skew is held to 100 ps within each domain across all partitions and the top,
 and between ``clk_dfi`` and ``clk_par`` at every ratio-path register pair. The
 100 ps is shared out as ±25 ps around each target of the table, for the
@@ -1048,28 +1071,26 @@ Sizes and power
    figure                     ``subchannel``              ``sorachi_ecc`` own
    =========================  ==========================  ==========================
    ``DECODERS``, CQ_DEPTH     1, 3                        none
-   instances                  38,110 at synthesis,        29,013 at synthesis, about
-                              42,884 after placement      41,000 after hold repair
-                                                          (estimate)
-   flops                      11,975                      7,195 in scan chains
-   cell area                  6,388 um² at synthesis,     6,490 um² after placement,
-                              7,676 um² after placement,  about 7,200 um² after hold
-                              about 7,980 um² finished    repair (estimate)
-                              (estimate)
-   SLVT instances             6.3 % after placement       3.1 % after placement
+   instances                  37,860 at synthesis,        29,207 at synthesis,
+                              53,250 routed               117,981 routed
+   cell area                  8,582 um² routed            about 12,900 um² routed
+   SLVT instances             6.3 % routed                7.0 % routed, 6.5 % for
+                                                          the whole block
    macro area                 none                        13,150 um²
-   power at full traffic      34 mW                       10 mW of logic, 40 mW of
-   (estimate)                                             SRAMs
+   power (workload)           20 mW (sign-off run R8)     see the block's sign-off
+                                                          run
    =========================  ==========================  ==========================
 
 The plan counted about 26,000 instances for a partition with a three-slot
 queue and 32,000 with five slots. It left out the correction-queue slots that
 the measured occupancy needs and the inverters that ASAP7's flops bring,
 because they have only an inverted output. With one decoder the partition
-synthesizes to 38,110 cells, and its planned size is corrected to about
-38,000 instances. The function is unchanged. About 2,400 SRAM inputs need
-about five hold buffers each, which is most of the difference between the
-top's two instance counts. At most 28 % of the instances may be SLVT.
+synthesizes to about 38,000 cells (37,860 at the RTL freeze), and its
+planned size is corrected to that. The function is unchanged. The top
+grows from 29,207 cells at synthesis to 117,981 routed: about 10,000 port
+buffers, 21,000 buffers on the long wires to the partitions and across
+their edges, 11,700 hold buffers (port paths and the SRAM inputs) and the
+clock trees. At most 28 % of the instances may be SLVT.
 
 The power figures take about 1.5 fJ per flop and cycle for the clock and the
 data together, 12,000 x 1.5 fJ x 1 GHz = 18 mW in a partition, and about
@@ -1120,3 +1141,14 @@ second drops the bank's guard on the second beat of a write entry: that beat
 can be missing in the lookup cycle only while the bank's own clk_par reset is
 already asserted, so the write is cleared anyway. Neither is listed as
 caught by any bench.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4d33336, with ``DECODERS`` = 1. The frozen
+design synthesizes to 37,860 instances for ``subchannel`` and 29,207 for the
+top's own logic. The partition's die is 103.248 x 134.46 um (13,883 um²),
+sized for 52 % utilization at the floorplan, and the block's die is
+1,134.92 x 156.06 um (177,115 um²). From the freeze on, an RTL change needs
+a reason from a report, a review finding or a failing test, and the design
+review table records it.

@@ -82,3 +82,39 @@ run that decided something.
      - 53,835
      - 8,668.9
      - ``r4_partition_route.rst``
+   * - R5
+     - 6cd591c
+     - subchannel
+     - whole sign-off run
+     - +20.6 (func, SS)
+     - 0
+     - +6.4 (func, FF)
+     - n/a
+     - 0
+     - 53,835
+     - 8,668.9
+     - ``r5_partition_signoff.rst``
+   * - R6
+     - 6cd591c, 4d33336
+     - sorachi_ecc
+     - clock tree, several builds
+     - +0.3 (clk_dfi) with the registered ``dfi_sync``, -128 before
+     - 0
+     - -11.8 (FF, 61 endpoints)
+     - n/a
+     - not routed
+     - 57,178 to 62,058
+     - about 131,400 with the partitions and SRAMs
+     - ``r6_top_clock_trees.rst``
+   * - R7
+     - 4d33336 with the M5 straps at 0.216 um
+     - both
+     - routing, GDS, views, flat timing
+     - -2.8 (partition, flow); -59.3 (top, clk_dfi host inputs); -79.2 flat
+     - -106.3; -2,230.9; -70,930.9 flat
+     - -2.9 (partition, FF); -1.1 (top, shift FF); -24.9 flat (shift FF)
+     - 0
+     - 0
+     - 52,696; 115,051
+     - 8,555.5; 136,734 with the partitions and SRAMs
+     - ``r7_both_levels_to_gds.rst``
