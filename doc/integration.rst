@@ -57,15 +57,19 @@ Bring ``clk_dfi`` from the PHY to the south-center pin. The block's clock
 trees are balanced from that pin, so the chip only has to deliver it with
 the DFI budgets in mind.
 
-The PHY's ``dfi_sync`` aligns the dividers. Send the first pulse before you
-release any reset, because the dividers have no reset. Later pulses may come
+The PHY's ``dfi_sync`` aligns the dividers one ``clk_dfi`` cycle after the
+block samples it (the interface, section Clocks and dfi_sync). Send the
+first pulse before you release any reset, because the dividers have no
+reset. Later pulses may come
 at any phase, also under traffic, because a pulse only stretches a clock
 phase and the partitions find the ``clk_par`` edges themselves. The scheduler
 and the register fabric run clocks of 500 MHz and 250 MHz whose rising edges
 fall on the same ``clk_dfi`` edges, aligned by the same pulse.
 
-In scan shift, set ``scan_mode`` and ``scan_en`` to 1 and run ``scan_clk``.
-The SRAMs are not written in that mode. The flops hold arbitrary values
+In scan shift, set ``scan_mode`` and ``scan_en`` to 1, hold ``clk_dfi`` low
+and run ``scan_clk``; in the functional mode hold ``scan_clk`` low. The
+clock multiplexers are plain logic, so the idle clock must not toggle. The
+SRAMs are not written in shift. The flops hold arbitrary values
 afterwards, so apply all three resets before functional use.
 
 Power

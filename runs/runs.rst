@@ -118,3 +118,15 @@ run that decided something.
      - 52,696; 115,051
      - 8,555.5; 136,734 with the partitions and SRAMs
      - ``r7_both_levels_to_gds.rst``
+   * - R8
+     - 1475778 (both levels); da4e79b for the top's crossings
+     - both
+     - whole sign-off runs, flat timing, own checks
+     - +9.9 (partition, sign-off); -78.2 (top, sign-off, 155 host inputs); -94.3 flat
+     - -5,023 (top, sign-off); -55,577 flat
+     - +13.0 (partition, FF); -0.2 (top, shift FF, 6); -37.8 flat (shift, SS)
+     - 0
+     - 0 at both levels
+     - 53,250; 117,981
+     - 8,582.2; 137,130 with the partitions and SRAMs
+     - ``r8_signoff_both_levels.rst``
