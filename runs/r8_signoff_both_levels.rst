@@ -128,7 +128,7 @@ Top
 ---
 
 The top's run started at 02:14 beside the end of the partition's run and
-had not ended at the landing cut-off, after 125 minutes. Of its checks,
+had not ended at the landing cut-off, after 146 minutes. Of its checks,
 lock, size, design, structure, equiv, rtl, placement, bench, coverage,
 gatesim, lvs, grid, parasitics, corners, power, macros and mutants passed,
 and crossings, electrical, slack and ir failed. routing, drc, clocks, sdc,
