@@ -91,3 +91,8 @@ max = 4
 figure = "corrected_cycles_times_decoders"
 value = "bench_corrected_pair_cycles * bench_decoders"
 max = 16.0
+
+# Outline at RTL freeze: eight partitions at 52% utilization, channels and the centre
+[[goal]]
+figure = "die_area_um2"
+max = 177200.0

@@ -33,3 +33,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.3]
+
+# Outline at RTL freeze, from the partition's 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13900.0
