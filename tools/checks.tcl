@@ -12,6 +12,7 @@ set stage_checks {
     place {placement power_grid clocked timed}
     cts {placement power_grid clocked timed}
     route {placement power_grid clocked timed routed route_violations antennas}
+    eco {placement power_grid clocked timed routed route_violations antennas}
     views {}
     abstract {}
     check {}
