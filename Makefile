@@ -22,7 +22,9 @@ subchannel_CLOCKS := clk_dfi clk_par
 # The partition is a hardened block at the top, built on its final views
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
 	$(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib \
-	$(BUILD)/$(PARTITION)/views/$(PARTITION)_fast.lib
+	$(BUILD)/$(PARTITION)/views/$(PARTITION)_fast.lib \
+	$(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.arrival \
+	$(BUILD)/$(PARTITION)/views/$(PARTITION)_fast.arrival
 subchannel_BOXES :=
 subchannel_BOX_LIBS :=
 sorachi_ecc_BOXES := $(PARTITION)
@@ -46,6 +48,7 @@ scan_stitch_INPUTS = $(BUILD)/$(1)/global_place.odb flow/scan_stitch.tcl $(LAYOU
 place_INPUTS = $(BUILD)/$(1)/scan_stitch.odb flow/detail_place.tcl flow/timing.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc $(call VIEWS,$(1))
 cts_INPUTS = $(BUILD)/$(1)/place.odb flow/cts.tcl flow/closure_$(1).tcl flow/trees_$(1).tcl flow/timing.tcl $(LAYOUT_COMMON) $(MODES) $(call VIEWS,$(1))
 route_INPUTS = $(BUILD)/$(1)/cts.odb flow/route.tcl flow/closure_$(1).tcl flow/timing.tcl $(LAYOUT_COMMON) $(MODES) $(call VIEWS,$(1))
+eco_INPUTS = $(BUILD)/$(1)/route.odb flow/eco.tcl flow/closure_$(1).tcl flow/timing.tcl $(LAYOUT_COMMON) $(MODES) $(call VIEWS,$(1))
 gds_INPUTS = $(BUILD)/$(1)/final.def flow/gds.py $(COMMON) $(call VIEWS,$(1)) $(call BLOCK_GDS,$(1))
 views_INPUTS = $(BUILD)/$(1)/final.odb flow/views.tcl $(LAYOUT_COMMON) $(MODES)
 equivalence_INPUTS = $(BUILD)/$(1)/$(1).stitched.v $(BUILD)/$(1)/synth/$(1).v $($(1)_SOURCES) tools/equivalence.sh
@@ -61,6 +64,7 @@ scan_stitch_RECIPE = $(call layout,$(1),scan_stitch,flow/scan_stitch.tcl,$(BUILD
 place_RECIPE = $(call layout,$(1),place,flow/detail_place.tcl,$(BUILD)/$(1)/logs/place.log)
 cts_RECIPE = $(call layout,$(1),cts,flow/cts.tcl,$(BUILD)/$(1)/logs/cts.log)
 route_RECIPE = $(call layout,$(1),route,flow/route.tcl,$(BUILD)/$(1)/logs/route.log)
+eco_RECIPE = $(call layout,$(1),eco,flow/eco.tcl,$(BUILD)/$(1)/logs/eco.log)
 
 # The GDS is streamed and merged with KLayout
 PYTHON_EXE ?= python3
@@ -96,10 +100,10 @@ $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sum
 endef
 
 FLOW_STAGES := synth:: floorplan:synth scan:floorplan pdn:scan global_place:pdn scan_stitch:global_place \
-	place:scan_stitch cts:place route:cts gds:route
+	place:scan_stitch cts:place route:cts eco:route gds:eco
 $(foreach level,$(LEVELS),$(foreach pair,$(FLOW_STAGES),\
 	$(eval $(call stage,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
-$(eval $(call stage,$(PARTITION),views,route))
+$(eval $(call stage,$(PARTITION),views,eco))
 $(eval $(call stage,$(PARTITION),equivalence,scan_stitch))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),check,scan_stitch)))
 
@@ -108,7 +112,7 @@ $(BUILD)/$(BLOCK)/synth.sum: $(BUILD)/$(PARTITION)/views.done
 $(BUILD)/$(BLOCK)/gds.sum: $(BUILD)/$(PARTITION)/gds.done
 
 # Targets by stage and level
-STAGES := synth floorplan scan pdn global_place scan_stitch place cts route gds
+STAGES := synth floorplan scan pdn global_place scan_stitch place cts route eco gds
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
 	$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).done)))
 views-$(PARTITION): $(BUILD)/$(PARTITION)/views.done
@@ -122,21 +126,21 @@ ci-flow: $(BUILD)/$(PARTITION)/equivalence.done $(BUILD)/$(PARTITION)/check.done
 # Layout pictures for the documents
 PICTURES := $(LEVELS:%=doc/images/%.png)
 pictures: $(PICTURES)
-doc/images/%.png: $(BUILD)/%/route.done flow/picture.tcl
+doc/images/%.png: $(BUILD)/%/eco.done flow/picture.tcl
 	DESIGN=$* BUILD_DIR=$(abspath $(BUILD)/$*) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 		|| { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 
 # Project checks on the routed levels: SLVT share, utilization and channels
-check-final-$(PARTITION): $(BUILD)/$(PARTITION)/route.done flow/check_final.tcl
+check-final-$(PARTITION): $(BUILD)/$(PARTITION)/eco.done flow/check_final.tcl
 	$(call layout,$(PARTITION),check_final,flow/check_final.tcl,$(BUILD)/$(PARTITION)/logs/check_final.log)
-check-final-$(BLOCK): $(BUILD)/$(BLOCK)/route.done $(BUILD)/$(PARTITION)/route.done flow/check_final.tcl
+check-final-$(BLOCK): $(BUILD)/$(BLOCK)/eco.done $(BUILD)/$(PARTITION)/eco.done flow/check_final.tcl
 	$(call layout,$(BLOCK),check_final,flow/check_final.tcl,$(BUILD)/$(BLOCK)/logs/check_final.log)
 
 # Flat timing of the block, insertion delay and skew, one session a mode
 # and corner, two at a time
 FLAT_DIR := $(BUILD)/$(BLOCK)/flat
-FLAT_INPUTS := $(BUILD)/$(BLOCK)/route.done $(BUILD)/$(PARTITION)/views.done flow/flat_timing.tcl \
+FLAT_INPUTS := $(BUILD)/$(BLOCK)/eco.done $(BUILD)/$(PARTITION)/views.done flow/flat_timing.tcl \
 	$(COMMON) $(call MODES,$(BLOCK))
 $(FLAT_DIR)/%.done: $(FLAT_INPUTS)
 	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_DIR)/$*.log,FLAT_DIR=$(abspath $(FLAT_DIR)))
@@ -145,7 +149,7 @@ flat-timing: $(FLAT_DIR)/func_slow.done $(FLAT_DIR)/shift_slow.done .WAIT \
 	$(FLAT_DIR)/func_fast.done $(FLAT_DIR)/shift_fast.done
 
 # Static IR drop feed points of the top, from its routed grid
-bumps: $(BUILD)/$(BLOCK)/route.done flow/bumps.py
+bumps: $(BUILD)/$(BLOCK)/eco.done flow/bumps.py
 	$(PYTHON_EXE) flow/bumps.py --def $(BUILD)/$(BLOCK)/final.def --out signoff/$(BLOCK).bumps.toml > /dev/null
 
 # Sign-off of both levels, built to GDS, the partition first, then the

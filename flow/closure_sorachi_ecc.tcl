@@ -12,7 +12,12 @@ set sram_clock_lead 20
 set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Hold
+# The top repairs hold first on the global routes. After the tree, its
+# clock wires are still priced by the placement estimate, which puts the
+# partitions' pins late and asked for 11,800 hold buffers (run R8).
+set cts_hold_repair 0
 set hold_margin 0
 set hold_buffers 25
-set routed_hold_margin 5
-set routed_hold_rounds 1
+# On the extracted wires only misses are repaired. A margin of 5 ps there
+# asked for 9,500 buffers on endpoints that sign-off passes.
+set routed_hold_margin 1

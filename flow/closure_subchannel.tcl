@@ -7,12 +7,15 @@
 set timing_scenes {func slow func fast shift slow shift fast}
 
 # Hold
-# The lanes come out a few picoseconds short on extracted wires, so the
-# partition keeps more hold in hand than sign-off asks.
-set hold_margin 20
+# Repair after the tree and on the global routes keeps a small margin, and
+# the ECO stage repairs what the extracted wires leave. Hold inside a
+# partition reads a few picoseconds worse in flat timing than alone, so the
+# partition keeps that much in hand. A margin of 20 ps after the tree took
+# 10,500 hold buffers, 7,400 of them on scan shift paths (run R8).
+set cts_hold_repair 1
+set hold_margin 5
 set hold_buffers 20
 set routed_hold_margin 5
-set routed_hold_rounds 1
 
 # Clock balance pads
 set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}

@@ -31,8 +31,10 @@ report_clock_tree cts_built $build_dir/reports
 
 # Repair setup, then hold in every scene
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin \
-    -max_buffer_percent $hold_buffers -warn_on_max_buffer_count
+if {$cts_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin \
+        -max_buffer_percent $hold_buffers -warn_on_max_buffer_count
+}
 
 # Legalize
 detailed_placement

@@ -43,22 +43,6 @@ check_antennas -report_file $reports/antenna_global.rpt
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
-# Repair hold on the extracted wires
-# The lanes' feedthroughs come out a few picoseconds shorter on extracted
-# wires than on the global routes, so rounds of hold repair follow the first
-# detailed route, each routing the touched nets again.
-for {set round 1} {$round <= $routed_hold_rounds} {incr round} {
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $build_dir/route.spef
-    read_spef $build_dir/route.spef
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $routed_hold_margin \
-        -max_buffer_percent $hold_buffers -warn_on_max_buffer_count
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -congestion_report_file $reports/congestion_routed.rpt
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-}
 check_antennas -report_file $reports/antenna.rpt
 
 # Fill every gap in the rows
@@ -76,13 +60,12 @@ if {[info exists ::env(STAGE_CHECKS)]} {
 }
 
 # Save before extraction, which drops the router's patches
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_db $build_dir/route.odb
 
 # Time the extracted wires
 extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
 report_stage route $reports $design
 report_clock_tree route $reports
 puts "route: done"

@@ -1,0 +1,203 @@
+# Repairs on the routed design
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/timing.tcl
+set design $::env(DESIGN)
+source [file dirname [info script]]/closure_$design.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $layout_threads
+
+read_libraries $design
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_scenes $design $timing_scenes
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal [dict get $signal_layers $design] -clock [dict get $clock_layers $design]
+set_global_routing_layer_adjustment [dict get $signal_layers $design] $routing_adjustment
+set reports $build_dir/reports
+file mkdir $reports
+
+# Extract the routed wires for the timer
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Count the violations of each class in all scenes
+proc violations {} {
+    return [dict create \
+        slew [sta::max_slew_violation_count] \
+        cap [sta::max_capacitance_violation_count] \
+        setup [sta::endpoint_violation_count max] \
+        hold [sta::endpoint_violation_count min]]
+}
+
+proc report_violations {when counts} {
+    puts [format "eco: %s: slew %d cap %d setup %d (worst %.1f ps) hold %d (worst %.1f ps)" $when \
+        [dict get $counts slew] [dict get $counts cap] \
+        [dict get $counts setup] [sta::worst_slack -max] \
+        [dict get $counts hold] [sta::worst_slack -min]]
+}
+
+proc total {counts} {
+    return [tcl::mathop::+ {*}[dict values $counts]]
+}
+
+# Note the master and place of every cell
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
+}
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# Route in detail, and fail on any violation left
+# A pin of an untouched net can lose its access (DRT-1231) once its
+# neighbours change. The wires of that pin's net are destroyed and the route
+# is run again.
+proc route_touched {round} {
+    set block [ord::get_db_block]
+    for {set try 1} {1} {incr try} {
+        set log ""
+        if {![catch {tee -variable log [list detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1]} message]} {
+            break
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {$message ne "DRT-1231" || $pins eq "" || $try == 3} {
+            error "eco: round $round: detailed_route stopped with $message"
+        }
+        set nets {}
+        foreach {match pin} $pins {
+            set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+            set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+            lappend nets $net
+            puts "eco: round $round: no access to $pin, routing [$net getName] again"
+        }
+        destroy_wires $nets
+    }
+    set drc [detailed_route_num_drvs]
+    puts "eco: round $round: router violations $drc"
+    if {$drc > 0} {
+        error "eco: round $round: $drc router violations left, see $::reports/eco_drc.rpt"
+    }
+}
+
+# Repair in rounds on the extracted wires
+# Only new and resized cells are legalized: every other cell is locked
+# around detailed_placement, so the routes of untouched nets stay valid.
+set eco_rounds 3
+extract_wires $build_dir/eco.spef
+
+# Read the constraints again on the extracted clock wires, since the port
+# budgets follow the clock arrivals
+read_scenes $design $timing_scenes
+
+set counts [violations]
+report_violations "before round 1" $counts
+if {[total $counts] == 0} {
+    puts "eco: nothing to repair"
+}
+for {set round 1} {$round <= $eco_rounds && [total $counts] > 0} {incr round} {
+    remove_fillers
+    set cells_before [cell_states]
+
+    # Repair limits, setup and hold
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $routed_hold_margin \
+        -max_buffer_percent $hold_buffers -warn_on_max_buffer_count
+
+    # Legalize the changed cells only
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+                && [dict get $cells_before $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Count the changes
+    set cells_after [cell_states]
+    set added 0
+    set resized 0
+    set moved 0
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name]} {
+            incr added
+        } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+            incr resized
+        } elseif {[dict get $cells_before $name] ne $state} {
+            incr moved
+        }
+    }
+    set removed [expr {[dict size $cells_before] + $added - [dict size $cells_after]}]
+
+    # Route the changed nets again
+    # The incremental global route hands the router only the nets that the
+    # repairs changed. Destroying their whole wires first made the top's
+    # detailed route crawl.
+    puts "eco: round $round: cells added $added, removed $removed, resized $resized, moved $moved"
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+    route_touched $round
+
+    # Fill and extract
+    filler_placement $filler_cells
+    check_placement -verbose
+    global_connect
+    extract_wires $build_dir/eco.spef
+    set after [violations]
+    report_violations "after round $round" $after
+    # Stop once a round leaves as many violations as it found, since further
+    # rounds on the partition traded hold at its ports for setup
+    set fixed [expr {[total $after] < [total $counts]}]
+    set counts $after
+    if {!$fixed} {
+        puts "eco: round $round fixed nothing, stopping"
+        break
+    }
+}
+
+# Read the constraints again for the resized registers
+read_scenes $design $timing_scenes
+
+# Checks of the layout tool for this stage
+if {[info exists ::env(STAGE_CHECKS)]} {
+    source $::env(STAGE_CHECKS)
+}
+
+# Save before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_stage eco $reports $design
+report_clock_tree eco $reports
+puts "eco: done"
