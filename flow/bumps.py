@@ -13,6 +13,7 @@ settings = tkinter.Tcl()
 settings.eval(f"source {flow_dir}/settings.tcl")
 block = settings.getvar("block")
 pitch = float(settings.getvar("bump_pitch"))
+pad = float(settings.getvar("bump_pad"))
 build_dir = os.environ.get("BUILD_DIR", f"{project_dir}/build/{block}")
 
 parser = argparse.ArgumentParser(description="Write the bump array as sign-off's [power] sources.")
@@ -145,51 +146,93 @@ if len(power) != 1 or len(ground) != 1:
     sys.exit(f"bumps: expected one power and one ground net, found {power} and {ground}")
 progress(f"read {arguments.def_file}, die {(die[2] - die[0]) / units:.2f} x {(die[3] - die[1]) / units:.2f} um")
 
-# Top layer that carries straps of both rails
+# Straps of the top two layers that carry both rails
 layers = routing_layers(settings.getvar("tech_lef"))
-shared = set.intersection(*[{strap[0] for strap in straps} for straps in rails.values()])
-if not shared:
-    sys.exit("bumps: the supply nets share no strap layer")
-top_layer = max(shared, key=layers.index)
-boxes = {
-    name: [tuple(value / units for value in strap_box(strap)) for strap in straps if strap[0] == top_layer]
-    for name, straps in rails.items()
-}
+shared = sorted(set.intersection(*[{strap[0] for strap in straps} for straps in rails.values()]), key=layers.index)
+if len(shared) < 2:
+    sys.exit("bumps: the supply nets share fewer than two strap layers")
+top_layer, lower_layer = shared[-1], shared[-2]
+
+
+def layer_boxes(layer):
+    return {
+        name: [tuple(value / units for value in strap_box(strap)) for strap in straps if strap[0] == layer]
+        for name, straps in rails.items()
+    }
+
+
+boxes = layer_boxes(top_layer)
+lower_boxes = layer_boxes(lower_layer)
 progress(f"{top_layer} straps: " + ", ".join(f"{name} {len(boxes[name])}" for name in rails))
+progress(f"{lower_layer} straps: " + ", ".join(f"{name} {len(lower_boxes[name])}" for name in rails))
 
 # Lay out the bump sites
 # The sites stand one pitch apart in rows and columns, centred on the die,
-# and alternate between the rails along each row and column. A site lies
-# between a strap of each rail, and its feed point is on the nearest strap
-# of its own rail.
+# and alternate between the rails along each row and column.
 x0, y0, x1, y1 = (value / units for value in die)
 columns = int((x1 - x0) // pitch)
 rows = int((y1 - y0) // pitch)
 left = x0 + (x1 - x0 - (columns - 1) * pitch) / 2
 bottom = y0 + (y1 - y0 - (rows - 1) * pitch) / 2
-progress(f"{columns} x {rows} sites at a {pitch:g} um pitch from ({left:.2f}, {bottom:.2f}) um")
+progress(f"{columns} x {rows} sites at a {pitch:g} um pitch from ({left:.3f}, {bottom:.3f}) um, {pad:g} um pads")
 
 
-def nearest_strap(x, y, boxes):
-    best = None
+def vertical(box):
+    return box[3] - box[1] > box[2] - box[0]
+
+
+def centre(box, across):
+    return (box[0] + box[2]) / 2 if across == "x" else (box[1] + box[3]) / 2
+
+
+# Straps that lie whole beneath a pad and run through its centre
+def beneath(x, y, boxes, upright):
+    half = pad / 2
+    found = []
     for box in boxes:
-        if box[1] <= y <= box[3] and box[3] - box[1] > box[2] - box[0]:
-            centre = (box[0] + box[2]) / 2
-            if abs(centre - x) <= pitch / 2 and (best is None or abs(centre - x) < abs(best - x)):
-                best = centre
-    return None if best is None else (best, y)
+        if vertical(box) != upright:
+            continue
+        if upright and x - half <= box[0] and box[2] <= x + half and box[1] <= y <= box[3]:
+            found.append(centre(box, "x"))
+        if not upright and y - half <= box[1] and box[3] <= y + half and box[0] <= x <= box[2]:
+            found.append(centre(box, "y"))
+    return sorted(set(found))
 
 
+# Check each site and place its feed points
+# A site's own straps on the top layer must lie beneath its pad, centred
+# on it. Its feed points are where they cross straps of the same rail on
+# the layer below beneath the pad, where the pad's current turns down.
+tolerance = 1.0 / units
 sources = {power[0]: [], ground[0]: []}
+counts = []
+faults = []
 for row in range(rows):
     for column in range(columns):
         x = left + column * pitch
         y = bottom + row * pitch
         name = power[0] if (row + column) % 2 == 0 else ground[0]
-        point = nearest_strap(x, y, boxes[name])
-        if point is None:
-            sys.exit(f"bumps: no {name} strap on {top_layer} within half a pitch of the site at ({x:.2f}, {y:.2f}) um")
-        sources[name].append(point)
+        upright = any(vertical(box) for box in boxes[name])
+        straps = beneath(x, y, boxes[name], upright)
+        site = f"{name} site at ({x:.3f}, {y:.3f}) um"
+        if not straps:
+            faults.append(f"{site} has no {name} strap on {top_layer} beneath its {pad:g} um pad")
+            continue
+        middle = x if upright else y
+        offset = (straps[0] + straps[-1]) / 2 - middle
+        if abs(offset) > tolerance:
+            faults.append(f"{site}: its {name} straps on {top_layer} are centred {offset:+.3f} um off it")
+            continue
+        crossings = beneath(x, y, lower_boxes[name], not upright) or [y if upright else x]
+        counts.append(len(straps) * len(crossings))
+        for along in straps:
+            for across in crossings:
+                sources[name].append((along, across) if upright else (across, along))
+for fault in faults[:10]:
+    print(f"bumps: {fault}", file=sys.stderr)
+if faults:
+    sys.exit(f"bumps: FAIL, {len(faults)} of {rows * columns} sites are not centred on straps of their own rail")
+per_site = f"{min(counts)}" if min(counts) == max(counts) else f"{min(counts)} to {max(counts)}"
 for name, points in sources.items():
     progress(f"{name} {len(points)} points")
 
@@ -198,7 +241,8 @@ source = os.path.abspath(arguments.def_file)
 if source.startswith(project_dir + os.sep):
     source = os.path.relpath(source, project_dir)
 lines = [
-    f"# {columns} x {rows} bump sites at a {pitch:g} um pitch, alternating rails, on the {top_layer} straps",
+    f"# {columns} x {rows} bump sites at a {pitch:g} um pitch, alternating rails, {per_site} points a site",
+    f"# on the {top_layer} straps beneath each {pad:g} um pad",
     f"# Written by flow/bumps.py from {source}",
     "[power]",
 ]

@@ -178,6 +178,15 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $placed SRAMs placed"
 
+# Leave the edge rows out
+# Their VSS rails would lie on the die edge, where the M5 pins leave room
+# for a via stack only here and there. Cells there hung on up to 117 um of
+# rail, 70 mV at the south-east corner (run R8).
+set rows [lsort -real -index 1 [lmap row [$block getRows] { list $row [lindex [$row getOrigin] 1] }]]
+odb::dbRow_destroy [lindex $rows 0 0]
+odb::dbRow_destroy [lindex $rows end 0]
+puts "floorplan: [llength [$block getRows]] rows, the edge rows left out"
+
 # Taps, with rows kept clear around every macro
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -18,7 +18,7 @@ read_verilog $build_dir/synth/$design.v
 link_design $design
 read_sdc $constraints_dir/${design}_func.sdc
 
-# Size the core for the target utilization
+# Cell area, for the utilization
 # Flip-flops are counted at the size of their scan twins, which replace them
 # in the next stage.
 set block [ord::get_db_block]
@@ -34,9 +34,12 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {$cell_area / $utilization_target}]
-set rows [expr {int(ceil(sqrt($core_area * $partition_aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# Keep the outline of the RTL freeze
+# The die area is a goal of the specification from the freeze on. The
+# outline was sized there for 52% utilization, and later netlists keep it.
+set rows $partition_rows
+set sites $partition_sites
 set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um (%d rows of %d sites), utilization %.1f%%" \

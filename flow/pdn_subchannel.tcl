@@ -22,8 +22,15 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# The M5 pairs come at half the strap pitch, because at the full pitch the
+# drop along the M1 and M2 rails between M5 straps kept the partition over
+# its 0.6% share. The north and south pins keep clear of pairs that start at
+# m5_strap_offset, and pdngen centres a strap on its offset, so the offset is
+# moved by half a strap. The added pairs fall among the edge pins, and
+# pdngen cuts them back there.
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-    -pitch $strap_pitch -offset $m5_strap_offset
+    -pitch [expr {$strap_pitch / 2}] -offset [expr {$m5_strap_offset + $m5_strap_width / 2}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}

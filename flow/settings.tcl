@@ -62,7 +62,8 @@ set partition subchannel
 set block sorachi_ecc
 set partition_count 8
 set utilization_target 0.52
-set partition_aspect 1.3
+set partition_rows 498
+set partition_sites 1912
 
 # Routing layers of each level
 dict set signal_layers subchannel M2-M6
@@ -183,10 +184,9 @@ set macro_halo 2.0
 
 # Partition power grid
 # M5 and M6 carry a VDD and a VSS strap in each pitch. Pins on the north and
-# south edges keep clear of the M5 straps, which run to the die edge. M6 has
-# twice as many straps as M5, because the drop along the M5 straps between
-# M6 crossings took most of the partition's 0.6% at a 10.8 um M6 pitch.
-# Wider M5 straps lose their vias to the edge rows under the pins.
+# south edges keep clear of the M5 straps at the strap pitch, which run to
+# the die edge. Wider M5 straps lose their vias to the edge rows under the
+# pins, so the partition doubles the M5 pairs instead (its power grid script).
 set strap_pitch 10.8
 set m6_strap_pitch 5.4
 set m5_strap_width 0.12
@@ -201,10 +201,8 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.192
 set m7_strap_offset 5.4
 set bump_pitch 50.0
-set mesh_width 1.6
-set mesh_offset 12.5
+set bump_pad 16.0
 set m6_m7_cut_pitch {0.34 0.08}
-set m8_m9_cut_pitch 0.114
 
 # Placement
 set placement_density 0.60
