@@ -14,10 +14,14 @@ set_clock_uncertainty -hold 10 [get_clocks clk_par]
 
 # clk_par reaches the partition one divider stage (register and buffer) after
 # clk_dfi, and its tree here is built that much shorter, so that both clocks
-# meet at the registers of the check-symbol port. The divider and the trees
-# are cell delays that scale together, so the divider's delay follows the
+# meet at the registers of the check-symbol port. The offset follows the
 # corner, which sign-off names in SIGNOFF_ROLE and the flow in corner_role.
-set divider_delays {slow 105 typical 75 fast 57}
+# The values make the two clocks' mean register arrivals here, with the
+# neighbours' drivers below, differ as much as they do in flat timing (run R8):
+# 3 ps apart at SS and clk_par 18 ps late at FF. The divider's cells and the
+# top's trunks scale differently from the partition's trees between the
+# corners, and the fast value of 57 ps once hid 16 ps of hold at FF.
+set divider_delays {slow 109 typical 92 fast 78}
 set divider_corner slow
 foreach name {::corner_role ::SIGNOFF_ROLE} {
     if {[info exists $name]} {
@@ -55,23 +59,34 @@ set_load 4 [all_outputs]
 set dfi_clock [at_mean_arrival clk_dfi]
 set par_clock [at_mean_arrival clk_par]
 
-# The top adds its port buffer and the channel wire between a block pin and
-# the partition's pin to each of the block's budgets.
+# The block's DFI and host budgets, carried to the partition's pins
+# The top adds its port buffer and the channel wire (channel). Both levels
+# count from the mean arrival of their own registers, which the top's trees
+# line up, but the top times its reference register late and the partition's
+# clock pin early, which takes a tenth of the pin's insertion delay (trunk,
+# about 265 ps at SS and 180 ps at FF). The balance tolerance of the trees
+# comes on top. The derivation is in the specification, section Timing.
 set channel 25
+set trunk 27
+set balance 10
+set fast_channel 8
+set fast_trunk 18
+set late_share [expr {$channel + $trunk + $balance}]
+set early_share [expr {$fast_channel - $fast_trunk - $balance}]
 
 # DFI, south edge
-set dfi_budget [expr {400 + $channel}]
+set dfi_budget [expr {400 + $late_share}]
 set_input_delay {*}$dfi_clock -max $dfi_budget [get_ports {dfi_rddata* dfi_rddata_valid}]
-set_input_delay {*}$dfi_clock -min 0 [get_ports {dfi_rddata* dfi_rddata_valid}]
+set_input_delay {*}$dfi_clock -min $early_share [get_ports {dfi_rddata* dfi_rddata_valid}]
 set_output_delay {*}$dfi_clock -max $dfi_budget [get_ports {dfi_wrdata* dfi_wrdata_en}]
-set_output_delay {*}$dfi_clock -min 0 [get_ports {dfi_wrdata* dfi_wrdata_en}]
+set_output_delay {*}$dfi_clock -min $early_share [get_ports {dfi_wrdata* dfi_wrdata_en}]
 
 # Host, north edge
-set host_budget [expr {450 + $channel}]
+set host_budget [expr {450 + $late_share}]
 set_input_delay {*}$dfi_clock -max $host_budget [get_ports -filter "direction == input" host_*]
-set_input_delay {*}$dfi_clock -min 0 [get_ports -filter "direction == input" host_*]
+set_input_delay {*}$dfi_clock -min $early_share [get_ports -filter "direction == input" host_*]
 set_output_delay {*}$dfi_clock -max $host_budget [get_ports -filter "direction == output" host_*]
-set_output_delay {*}$dfi_clock -min 0 [get_ports -filter "direction == output" host_*]
+set_output_delay {*}$dfi_clock -min $early_share [get_ports -filter "direction == output" host_*]
 
 # Configuration and status, north edge
 # The register block's clk_reg registers are 400 to 500 um away at the north
@@ -106,6 +121,13 @@ set own_responses [get_ports -filter "direction == input" cs_*]
 set_input_delay {*}$par_clock -max [expr {$bank + $lanes * $crossing}] $own_responses
 set_input_delay {*}$par_clock -min 0 $own_responses
 
+# A lane holds no register, and its hold is timed once, at the register
+# that captures it, in the block's flat timing. Its outputs therefore take
+# a minimum budget that a bare feedthrough of two port buffers meets at FF:
+# counted from the same reference as the inputs, each lane would otherwise
+# pay the derates and the offset between the two clocks again.
+set lane_hold 30
+
 for {set k 1} {$k <= $lanes} {incr k} {
     # Requests enter at the outer edge and leave at the inner edge
     set arrival [expr {$launch + ($k - 1) * $crossing}]
@@ -113,7 +135,7 @@ for {set k 1} {$k <= $lanes} {incr k} {
     set_input_delay {*}$dfi_clock -min 0 [get_ports -filter "direction == input" ftq${k}_*]
     set_output_delay {*}$par_clock -max [expr {$request_window - $crossing - $arrival}] \
         [get_ports -filter "direction == output" ftr${k}_*]
-    set_output_delay {*}$par_clock -min 0 [get_ports -filter "direction == output" ftr${k}_*]
+    set_output_delay {*}$par_clock -min $lane_hold [get_ports -filter "direction == output" ftr${k}_*]
 
     # Responses enter at the inner edge and leave at the outer edge
     set arrival [expr {$bank + ($lanes - $k) * $crossing}]
@@ -121,10 +143,10 @@ for {set k 1} {$k <= $lanes} {incr k} {
     set_input_delay {*}$par_clock -min 0 [get_ports -filter "direction == input" ftr${k}_*]
     set_output_delay {*}$dfi_clock -max [expr {$ready_window - $crossing - $arrival}] \
         [get_ports ftq${k}_req_ready]
-    set_output_delay {*}$dfi_clock -min 0 [get_ports ftq${k}_req_ready]
+    set_output_delay {*}$dfi_clock -min $lane_hold [get_ports ftq${k}_req_ready]
     set_output_delay {*}$par_clock -max [expr {$response_window - $crossing - $arrival}] \
         [get_ports ftq${k}_rsp_*]
-    set_output_delay {*}$par_clock -min 0 [get_ports ftq${k}_rsp_*]
+    set_output_delay {*}$par_clock -min $lane_hold [get_ports ftq${k}_rsp_*]
 }
 
 # Test ports, south edge

@@ -8,6 +8,19 @@ create_clock -name scan_clk -period 10000 [get_ports {clk_dfi clk_par}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# The top delays scan_clk into its clk_par tree by the divider's delay, so
+# that the trees keep the balance of mode func while shifting. The clk_par
+# pin is therefore as late against clk_dfi as in mode func, and hold repair
+# must not take credit from an earlier clk_par tree.
+set divider_delays {slow 109 typical 92 fast 78}
+set divider_corner slow
+foreach name {::corner_role ::SIGNOFF_ROLE} {
+    if {[info exists $name]} {
+        set divider_corner [set $name]
+    }
+}
+set_clock_latency -source -clock scan_clk [dict get $divider_delays $divider_corner] [get_ports clk_par]
+
 # Variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -38,6 +51,9 @@ set_input_delay {*}$scan_clock -max 3000 $functional_inputs
 set_input_delay {*}$scan_clock -min 0 $functional_inputs
 set_output_delay {*}$scan_clock -max 3000 $functional_outputs
 set_output_delay {*}$scan_clock -min 0 $functional_outputs
+
+# Lanes hold no register, as in mode func
+set_output_delay {*}$scan_clock -min 30 [get_ports -filter "direction == output" {ftq* ftr*}]
 
 # Resets
 # Asynchronous, as in the functional mode.

@@ -68,6 +68,22 @@ if {$corner eq "slow"} {
     write_sdc -mode shift_$corner $view_dir/${design}_shift.sdc
 }
 
+# Mean register arrival behind each clock pin
+# The top balances its own registers to the partitions' with these. The
+# divider's source latency of clk_par stays out, since the top's trees
+# carry the divider themselves.
+if {$design eq $partition} {
+    set_mode func_$corner
+    set_clock_latency -source 0 [get_clocks clk_par]
+    set file [open $view_dir/${design}_$corner.arrival w]
+    foreach clock {clk_dfi clk_par} {
+        set mean [mean_clock_arrival $clock func_$corner]
+        puts $file [format "%s %.2f" $clock $mean]
+        puts [format "views: %s registers %.1f ps behind the pin at the %s corner" $clock $mean $corner]
+    }
+    close $file
+}
+
 # Checks of the layout tool for this stage
 if {[info exists ::env(STAGE_CHECKS)]} {
     source $::env(STAGE_CHECKS)

@@ -35,8 +35,9 @@ from = ["rst_dfi_n", "rst_par_n"]
 modes = ["shift"]
 reason = "the same reset inputs in scan shift, where scan_clk clocks each domain's synchronizer"
 
-# Partition port budgets, from the block's budgets less the top's channel
-# wire, and from the check-symbol path split between the lanes
+# Partition port budgets: the block's DFI and host budgets carried to the
+# partition's pins (specification, section Timing), and the check-symbol path
+# split between the lanes
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -46,15 +47,15 @@ load_ff = 4.0
 [[timing.port]]
 name = ["dfi_*"]
 modes = ["func"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.425]
+input_ns = [-0.02, 0.462]
+output_ns = [-0.02, 0.462]
 
 # Host, north edge
 [[timing.port]]
 name = ["host_*"]
 modes = ["func"]
-input_ns = [0.0, 0.475]
-output_ns = [0.0, 0.475]
+input_ns = [-0.02, 0.512]
+output_ns = [-0.02, 0.512]
 
 # Register block, north centre
 [[timing.port]]
@@ -79,12 +80,12 @@ input_ns = [0.0, 0.2]
 [[timing.port]]
 name = ["ftq1_req_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.41]
+output_ns = [0.03, 0.41]
 
 [[timing.port]]
 name = ["ftq1_rsp_*"]
 modes = ["func"]
-output_ns = [0.0, 1.38]
+output_ns = [0.03, 1.38]
 
 [[timing.port]]
 name = ["ftr1_req_ready", "ftr1_rsp_*"]
@@ -94,7 +95,7 @@ input_ns = [0.0, 0.44]
 [[timing.port]]
 name = ["ftr1_req_valid", "ftr1_req_write", "ftr1_req_addr", "ftr1_req_data", "ftr1_req_last", "ftr1_reset"]
 modes = ["func"]
-output_ns = [0.0, 0.62]
+output_ns = [0.03, 0.62]
 
 # Lane 2
 [[timing.port]]
@@ -105,12 +106,12 @@ input_ns = [0.0, 0.32]
 [[timing.port]]
 name = ["ftq2_req_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.53]
+output_ns = [0.03, 0.53]
 
 [[timing.port]]
 name = ["ftq2_rsp_*"]
 modes = ["func"]
-output_ns = [0.0, 1.5]
+output_ns = [0.03, 1.5]
 
 [[timing.port]]
 name = ["ftr2_req_ready", "ftr2_rsp_*"]
@@ -120,7 +121,7 @@ input_ns = [0.0, 0.32]
 [[timing.port]]
 name = ["ftr2_req_valid", "ftr2_req_write", "ftr2_req_addr", "ftr2_req_data", "ftr2_req_last", "ftr2_reset"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.03, 0.5]
 
 # Lane 3
 [[timing.port]]
@@ -131,12 +132,12 @@ input_ns = [0.0, 0.44]
 [[timing.port]]
 name = ["ftq3_req_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.03, 0.65]
 
 [[timing.port]]
 name = ["ftq3_rsp_*"]
 modes = ["func"]
-output_ns = [0.0, 1.62]
+output_ns = [0.03, 1.62]
 
 [[timing.port]]
 name = ["ftr3_req_ready", "ftr3_rsp_*"]
@@ -146,7 +147,7 @@ input_ns = [0.0, 0.2]
 [[timing.port]]
 name = ["ftr3_req_valid", "ftr3_req_write", "ftr3_req_addr", "ftr3_req_data", "ftr3_req_last", "ftr3_reset"]
 modes = ["func"]
-output_ns = [0.0, 0.38]
+output_ns = [0.03, 0.38]
 
 # Test ports, south edge, idle in this mode
 [[timing.port]]
@@ -154,6 +155,13 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Lane outputs in scan shift, a bare feedthrough as in mode func
+[[timing.port]]
+name = ["ftq*", "ftr*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.03, 3.0]
 
 # Every port in scan shift
 [[timing.port]]
