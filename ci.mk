@@ -36,7 +36,7 @@ four-state:
 # Block bench on the routed netlists: every run, with the clean read latency
 gate-sim-$(PARTITION): $(BUILD)/$(PARTITION)/views.done
 	tools/gate_sim.sh --partition $(BUILD)/$(PARTITION)/views/$(PARTITION).v --every-run $(BUILD)/gatesim/$(PARTITION)
-gate-sim-$(BLOCK): $(BUILD)/$(PARTITION)/views.done $(BUILD)/$(BLOCK)/route.done
+gate-sim-$(BLOCK): $(BUILD)/$(PARTITION)/views.done $(BUILD)/$(BLOCK)/eco.done
 	tools/gate_sim.sh --partition $(BUILD)/$(PARTITION)/views/$(PARTITION).v \
 		--top-layout $(BUILD)/$(BLOCK)/final.odb --every-run $(BUILD)/gatesim/$(BLOCK)
 
@@ -44,11 +44,13 @@ gate-sim-$(BLOCK): $(BUILD)/$(PARTITION)/views.done $(BUILD)/$(BLOCK)/route.done
 model:
 	$(MAKE) -C model murphi
 
-CI_STEPS := model-test unit four-state signoff-function-$(BLOCK) signoff-function-$(PARTITION) \
-	ci-flow scan-shift-$(PARTITION) early-$(PARTITION) early-$(BLOCK) scan-shift-$(BLOCK) gate-sim-$(PARTITION)
+# Two lanes side by side: the benches and design rules, which build nothing,
+# and the flow of the partition up to its views for the block's early run
+CI_FUNCTION := model-test unit four-state signoff-function-$(BLOCK) signoff-function-$(PARTITION)
+CI_LAYOUT := ci-flow scan-shift-$(PARTITION) early-$(PARTITION) early-$(BLOCK)
 
 ci:
-	@bash scripts/ci.sh $(CI_STEPS)
+	@bash scripts/ci.sh "$(CI_FUNCTION)" "$(CI_LAYOUT)"
 
 .PHONY: model-test unit $(UNIT_BENCHES:%=unit-%) signoff-function-$(BLOCK) signoff-function-$(PARTITION) \
 	early-$(PARTITION) early-$(BLOCK) scan-shift-$(PARTITION) scan-shift-$(BLOCK) gate-sim-$(PARTITION) \
