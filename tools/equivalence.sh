@@ -2,6 +2,9 @@
 # Equivalence of a stitched netlist and the RTL, by eqcheck
 #
 # tools/equivalence.sh TOP WORK_DIR NETLIST STAGES_DIR CLOCKS SOURCES..
+# BLACK_BOXES names modules that both sides keep as instances, compared at
+# their pins (the partition at the top), and BOX_LIBS the Liberty of macros
+# that the RTL instantiates (the SRAMs).
 # eqcheck refuses paths through symbolic links and inputs in its working
 # folder, so the job runs in the real folder with its inputs one level below.
 
@@ -15,6 +18,7 @@ clocks=${clocks%, }
 shift 5
 project=$(cd "$(dirname "$0")/.." && pwd)
 
+box_libs=$(for lib in ${BOX_LIBS:-}; do realpath "$lib"; done)
 rm -rf "$work"
 mkdir -p "$work/in/lib"
 cd "$work"
@@ -27,7 +31,7 @@ puts [cell_libs slow]
 EOF
 )
 lib_list=""
-for lib in $libs; do
+for lib in $libs $box_libs; do
     name=$(basename "$lib" .gz)
     if [[ $lib == *.gz ]]; then
         gunzip -c "$lib" > "in/lib/$name"
@@ -45,7 +49,8 @@ sources=()
 for source in "$@"; do
     sources+=("$(cd "$project" && realpath "$source")")
 done
-gatesyn ref --top "$top" $lib_args --remove-port scan_out --findings in/ref.findings \
+box_args=$(for box in ${BLACK_BOXES:-}; do printf -- '--blackbox %s ' "$box"; done)
+gatesyn ref --top "$top" $lib_args $box_args --remove-port scan_out --findings in/ref.findings \
     -o in/ref.v "${sources[@]}" > ref.log 2>&1
 
 # Netlist with the scan outputs turned into inner wires
@@ -59,6 +64,14 @@ text = re.sub(r'\boutput\s+(\[[^]]*\]\s*)?scan_out\s*;', r'wire \1scan_out;', te
 open(sys.argv[2], 'w').write(text)
 EOF
 cp -r "$stages" in/stages
+
+# The synthesis stages instantiate the black boxes too, so each gets their
+# port lists, or the checker cannot read them as hints
+if [[ -n ${BLACK_BOXES:-} ]]; then
+    for stage in in/stages/*.v; do
+        cat in/ref.v.boxes >> "$stage"
+    done
+fi
 
 # Values that the reference leaves open may take any value in the netlist
 golden_x=free

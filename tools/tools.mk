@@ -57,7 +57,7 @@ define flat_timing
 	grep -E '^flat: ' $(3)
 endef
 
-# Equivalence: $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES_DIR,CLOCKS,SOURCES)
+# Equivalence: $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES_DIR,CLOCKS,SOURCES[,BLACK_BOXES,BOX_LIBS])
 define equivalence
-	tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" $(6)
+	BLACK_BOXES="$(7)" BOX_LIBS="$(8)" tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" $(6)
 endef
