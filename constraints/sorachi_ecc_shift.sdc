@@ -64,7 +64,23 @@ set functional_outputs [get_ports -filter "direction == output" {dfi* host* sche
 set_input_delay {*}$scan_clock -max 3000 $functional_inputs
 set_input_delay {*}$scan_clock -min 0 $functional_inputs
 set_output_delay {*}$scan_clock -max 3000 $functional_outputs
-set_output_delay {*}$scan_clock -min 0 $functional_outputs
+set_output_delay {*}$scan_clock -min 0 [get_ports -filter "direction == output" {sched_* reg_*}]
+
+# The DFI and host outputs leave the partitions' clk_dfi registers. The
+# reference register above sits on the clk_par tree, into which the top
+# delays scan_clk by the divider's delay, so they get that delay back, a
+# little under the offset between the two trees in flat timing (run R8:
+# 129 ps at SS, 82 ps at FF). Counted from the reference, they asked for
+# 25,000 hold buffers (run R8).
+set divider_delays {slow 110 typical 90 fast 70}
+set divider_corner slow
+foreach name {::corner_role ::SIGNOFF_ROLE} {
+    if {[info exists $name]} {
+        set divider_corner [set $name]
+    }
+}
+set_output_delay {*}$scan_clock -min [dict get $divider_delays $divider_corner] \
+    [get_ports -filter "direction == output" {dfi* host*}]
 
 # Resets
 # Asynchronous, as in the functional mode. The input delay counts from the

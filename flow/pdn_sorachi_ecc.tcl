@@ -92,6 +92,44 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
+# Drop M6-M7 via arrays that lie inside others
+# Where a tag SRAM's grid meets a core M6 strap at the macro's edge, pdngen
+# puts narrow arrays into the core's full array, and their cuts break the
+# V6 spacing (32 router violations in run R9's first route).
+set dropped 0
+foreach net {VDD VSS} {
+    set arrays {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6"} {
+                continue
+            }
+            dict lappend arrays [$box xMin] $box
+        }
+    }
+    dict for {x boxes} $arrays {
+        set inside {}
+        foreach inner $boxes {
+            foreach outer $boxes {
+                if {$inner ne $outer && [$outer yMin] <= [$inner yMin] && [$inner yMax] <= [$outer yMax]
+                        && [$inner xMax] <= [$outer xMax] && [$inner yMax] - [$inner yMin] < [$outer yMax] - [$outer yMin]} {
+                    lappend inside $inner
+                    break
+                }
+            }
+        }
+        foreach box $inside {
+            odb::dbSBox_destroy $box
+            incr dropped
+        }
+    }
+}
+puts "pdn: $dropped M6-M7 via arrays inside others dropped"
+
 # Every cell and macro reaches both supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net

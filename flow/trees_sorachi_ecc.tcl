@@ -58,6 +58,16 @@ proc rise_arrival {iterm scene clock} {
     return [expr {($early + $late) / 2}]
 }
 
+# Buffer the clk_dfi port
+# The placement stage buffers every port but the clocks, so clk_dfi would
+# meet the clock multiplexer directly.
+set port [$db_block findBTerm clk_dfi]
+set box [$port getBBox]
+set dbu [$db_block getDbUnitsPerMicron]
+insert_buffer -buffer_cell $trunk_root_cell -net [[$port getNet] getName] -buffer_name clk_dfi_port \
+    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+puts "cts: clk_dfi port buffered"
+
 # Take the SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the registers around them. They go back onto the register tree
@@ -200,27 +210,18 @@ proc partition_pin_arrival {clock scene} {
     return [expr {$total / $partition_count}]
 }
 
-# Inner tree of a partition clock, from its timing view of a corner
-# The view gives the earliest and latest register behind the pin. The middle
-# of the two at a 40 ps input slew stands for the partition's mean arrival.
+# Mean register arrival behind a partition's clock pin at a corner
+# The partition's views stage measures it on the routed partition.
 proc partition_tree_delay {clock corner} {
     global build_root partition
-    set file [open $build_root/$partition/views/${partition}_$corner.lib]
+    set path $build_root/$partition/views/${partition}_$corner.arrival
+    set file [open $path]
     set text [read $file]
     close $file
-    set start [string first "pin(\"$clock\")" $text]
-    if {$start < 0} {
-        error "cts: no pin $clock in the partition's $corner view"
+    if {![dict exists $text $clock]} {
+        error "cts: no $clock in $path"
     }
-    set delays {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $kind" $text $start]
-        if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\) \{\s*values\("([^"]*)"\)} $text -> values]} {
-            error "cts: no $kind for $clock in the partition's $corner view"
-        }
-        lappend delays [lindex [split $values ,] 4]
-    }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+    return [dict get $text $clock]
 }
 
 # Pad the root of a tree with the cell that leaves the least error
@@ -234,12 +235,12 @@ proc pad_tree {root error} {
     set best_error $before
     foreach cell $clock_pad_cells {
         insert_buffer -buffer_cell $cell -net [[$output getNet] getName] -buffer_name [$root getName]_pad
-        estimate_parasitics -placement
+        update_clock_parasitics
         set after [apply $error]
         set loads [lmap pin [[$output getNet] getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
         set pad [[lindex $loads 0] getInst]
         remove_buffers [$pad getName]
-        estimate_parasitics -placement
+        update_clock_parasitics
         if {$after < $best_error} {
             set best $cell
             set best_error $after
@@ -249,10 +250,28 @@ proc pad_tree {root error} {
         return 0
     }
     insert_buffer -buffer_cell $best -net [[$output getNet] getName] -buffer_name [$root getName]_pad
-    estimate_parasitics -placement
+    update_clock_parasitics
     puts [format "cts: %s pad after %s, error %.1f to %.1f ps" $best [$root getName] $before $best_error]
     return 1
 }
+
+# Route globally before balancing
+# The trunks run on M6, whose wires are faster than the placement estimate,
+# while the pads are cells. Balanced on placement estimates, the top's own
+# registers came out 48 ps after the partitions' at the slow corner once
+# routed (run R8). Each change below is routed again incrementally before
+# it is timed.
+set_global_routing_layer_adjustment [dict get $signal_layers $design] $routing_adjustment
+global_route
+global_route -start_incremental
+
+# Route the changed nets again and time the global routes
+proc update_clock_parasitics {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+update_clock_parasitics
 
 # Line up the partitions' clk_dfi and clk_par registers (DR-9)
 # clk_par leaves the clock generator one divider stage after clk_dfi, and the
@@ -335,7 +354,7 @@ foreach clock {clk_dfi clk_par clk_reg} {
         foreach net [trunk_path $nearest [[[$trunk_root findITerm Y] getNet] getName]] {
             $input disconnect
             $input connect $net
-            estimate_parasitics -placement
+            update_clock_parasitics
             lassign [core_lateness $clock] slow fast
             set padded [expr {$fast - 0.6 * min($slow, 0)}]
             puts [format "cts: %s core tree on %s, late by %.1f ps (slow) and %.1f ps (fast, %.1f once padded)" \
@@ -347,7 +366,7 @@ foreach clock {clk_dfi clk_par clk_reg} {
         }
         $input disconnect
         $input connect $best
-        estimate_parasitics -placement
+        update_clock_parasitics
         puts "cts: $clock core tree on the trunk net [$best getName]"
     }
     set error [list {} [format {expr {max(abs([lindex [core_lateness %s] 0]), abs([lindex [core_lateness %s] 1]))}} $clock $clock]]
@@ -364,6 +383,8 @@ foreach clock {clk_dfi clk_par} {
         partition_pin_arrival $clock $scene
     }
 }
+
+global_route -end_incremental
 
 # Time the built tree in every scene
 read_scenes $design $timing_scenes

@@ -70,6 +70,14 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# DFI and host outputs in scan shift, launched one divider delay before the
+# reference register on the clk_par tree
+[[timing.port]]
+name = ["dfi*", "host*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.11, 3.0]
+
 # Every port in scan shift, on the 10 ns scan clock
 [[timing.port]]
 name = "*"
