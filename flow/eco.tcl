@@ -119,7 +119,10 @@ for {set round 1} {$round <= $eco_rounds && [total $counts] > 0} {incr round} {
     set cells_before [cell_states]
 
     # Repair limits, setup and hold
-    global_route -start_incremental
+    # The repairs time the extracted wires. An incremental global route
+    # opened before them had them time global routes instead, and hold
+    # repair then added 8,000 buffers for 233 endpoints a few picoseconds
+    # short (run R9).
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin \
@@ -162,6 +165,7 @@ for {set round 1} {$round <= $eco_rounds && [total $counts] > 0} {incr round} {
     # repairs changed. Destroying their whole wires first made the top's
     # detailed route crawl.
     puts "eco: round $round: cells added $added, removed $removed, resized $resized, moved $moved"
+    global_route -start_incremental
     global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
     route_touched $round
 
