@@ -255,6 +255,42 @@ foreach clock [all_clocks] {
     }
     puts "flat: $name earliest $first_pin"
     puts "flat: $name latest $last_pin"
+
+    # Mean nominal arrival at the partitions' registers and at the top's own
+    # The top's port budgets count from its own registers, the partitions'
+    # from theirs, so the two means must agree.
+    set partition_delays {}
+    set top_delays {}
+    dict for {pin delay} [dict get $nominal $name] {
+        if {[string match u_${partition}*/* $pin]} {
+            lappend partition_delays $delay
+        } else {
+            lappend top_delays $delay
+        }
+    }
+    if {[llength $partition_delays] > 0 && [llength $top_delays] > 0} {
+        set partition_mean [expr {[tcl::mathop::+ {*}$partition_delays] / [llength $partition_delays]}]
+        set top_mean [expr {[tcl::mathop::+ {*}$top_delays] / [llength $top_delays]}]
+        note [format "mean %s partitions %.1f top %.1f difference %.1f" $name $partition_mean $top_mean \
+            [expr {$top_mean - $partition_mean}]]
+    }
+
+    # Mean nominal arrival at the partitions' clock pins
+    set head "($name ^) r "
+    set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    set pin_delays {}
+    foreach pin [get_pins -quiet u_${partition}*/$name] {
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            lappend pin_delays [expr {($early + $late) / 2 - $rise}]
+        }
+    }
+    if {[llength $pin_delays] > 0} {
+        note [format "pins %s mean %.1f min %.1f max %.1f" $name \
+            [expr {[tcl::mathop::+ {*}$pin_delays] / [llength $pin_delays]}] \
+            [tcl::mathfunc::min {*}$pin_delays] [tcl::mathfunc::max {*}$pin_delays]]
+    }
 }
 
 # Ratio-path register pairs
