@@ -18,6 +18,7 @@ subchannel_SOURCES := rtl/sorachi_pkg.sv rtl/reset_sync.sv rtl/lib/clock_gate.sv
 sorachi_ecc_SOURCES := rtl/sorachi_pkg.sv rtl/reset_sync.sv $(sort $(wildcard rtl/lib/*.sv)) \
 	rtl/clock_gen.sv rtl/reg_block.sv $(sort $(wildcard rtl/pc_*.sv)) rtl/subchannel.sv rtl/sorachi_ecc.sv
 subchannel_CLOCKS := clk_dfi clk_par
+sorachi_ecc_CLOCKS := clk_dfi scan_clk
 
 # The partition is a hardened block at the top, built on its final views
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views/$(PARTITION).lef \
@@ -31,6 +32,9 @@ sorachi_ecc_BOXES := $(PARTITION)
 sorachi_ecc_BOX_LIBS := $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
 
 COMMON := flow/settings.tcl
+
+# The SRAMs' Liberty, which the top's equivalence check reads
+SRAM_LIBS := $(shell tclsh <<< 'source flow/settings.tcl; puts $$sram_libs')
 
 # Stage inputs, the stage before first
 synth_INPUTS = $($(1)_SOURCES) tools/synth.tcl $(COMMON) constraints/$(1)_func.sdc $($(1)_BOX_LIBS)
@@ -50,7 +54,14 @@ cts_INPUTS = $(BUILD)/$(1)/place.odb flow/cts.tcl flow/closure_$(1).tcl flow/tre
 route_INPUTS = $(BUILD)/$(1)/cts.odb flow/route.tcl flow/closure_$(1).tcl flow/timing.tcl $(LAYOUT_COMMON) $(MODES) $(call VIEWS,$(1))
 eco_INPUTS = $(BUILD)/$(1)/route.odb flow/eco.tcl flow/closure_$(1).tcl flow/timing.tcl $(LAYOUT_COMMON) $(MODES) $(call VIEWS,$(1))
 gds_INPUTS = $(BUILD)/$(1)/final.def flow/gds.py $(COMMON) $(call VIEWS,$(1)) $(call BLOCK_GDS,$(1))
-views_INPUTS = $(BUILD)/$(1)/final.odb flow/views.tcl $(LAYOUT_COMMON) $(MODES)
+VIEW_LIBS = $(if $(filter $(BLOCK),$(1)),$(BUILD)/$(PARTITION)/views/$(PARTITION)_typical.lib)
+views_INPUTS = $(BUILD)/$(1)/final.odb flow/views.tcl $(LAYOUT_COMMON) $(MODES) $(call VIEWS,$(1)) $(call VIEW_LIBS,$(1))
+view_check_INPUTS = $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+	$(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/synth/$(1).v \
+	$(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).spef) \
+	$(BUILD)/$(1)/views/$(1)_func.sdc $(BUILD)/$(1)/views/$(1)_shift.sdc $(BUILD)/$(1)/final.def \
+	flow/view_check.tcl flow/view_files.py $(COMMON) $(MODES) $($(1)_SOURCES) tools/equivalence.sh \
+	$(call VIEWS,$(1)) $(call VIEW_LIBS,$(1))
 equivalence_INPUTS = $(BUILD)/$(1)/$(1).stitched.v $(BUILD)/$(1)/synth/$(1).v $($(1)_SOURCES) tools/equivalence.sh
 check_INPUTS = $(BUILD)/$(1)/scan_stitch.odb $(BUILD)/$(1)/scan_chains.txt flow/check_floorplan.tcl $(LAYOUT_COMMON) $(call VIEWS,$(1))
 
@@ -80,6 +91,20 @@ $(call layout,$(1),views,flow/views.tcl,$(BUILD)/$(1)/logs/views_slow.log,CORNER
 $(call layout,$(1),views,flow/views.tcl,$(BUILD)/$(1)/logs/views_fast.log,CORNER=fast)
 $(call layout,$(1),views,flow/views.tcl,$(BUILD)/$(1)/logs/views_typical.log,CORNER=typical)
 endef
+# Each view check: the abstract and parasitics against the routed database,
+# the timing models and constraints against its timing, a session a corner,
+# and the netlist against the RTL
+define view_check_RECIPE
+	$(PYTHON_EXE) flow/view_files.py --design $(1) --lef $(BUILD)/$(1)/views/$(1).lef --def $(BUILD)/$(1)/final.def \
+		--spef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).spef) \
+		--final-spef $(BUILD)/$(1)/final.spef > $(BUILD)/$(1)/logs/view_files.log 2>&1 \
+		|| { grep FAIL $(BUILD)/$(1)/logs/view_files.log | tail -20; exit 1; }
+	grep -E '^view_files: [0-9]|PASS' $(BUILD)/$(1)/logs/view_files.log
+$(call layout,$(1),views,flow/view_check.tcl,$(BUILD)/$(1)/logs/view_check_slow.log,CORNER=slow)
+$(call layout,$(1),views,flow/view_check.tcl,$(BUILD)/$(1)/logs/view_check_fast.log,CORNER=fast)
+$(call layout,$(1),views,flow/view_check.tcl,$(BUILD)/$(1)/logs/view_check_typical.log,CORNER=typical)
+$(call equivalence,$(1),$(BUILD)/$(1)/view_equivalence,$(BUILD)/$(1)/views/$(1).v,$(BUILD)/$(1)/synth/stages,$($(1)_CLOCKS),$($(1)_SOURCES),$($(1)_BOXES),$(if $($(1)_BOXES),$(SRAM_LIBS)))
+endef
 equivalence_RECIPE = $(call equivalence,$(1),$(BUILD)/$(1)/equivalence,$(BUILD)/$(1)/$(1).stitched.v,$(BUILD)/$(1)/synth/stages,$($(1)_CLOCKS),$($(1)_SOURCES))
 check_RECIPE = $(call layout,$(1),check,flow/check_floorplan.tcl,$(BUILD)/$(1)/logs/check_floorplan.log)
 
@@ -103,19 +128,25 @@ FLOW_STAGES := synth:: floorplan:synth scan:floorplan pdn:scan global_place:pdn 
 	place:scan_stitch cts:place route:cts eco:route gds:eco
 $(foreach level,$(LEVELS),$(foreach pair,$(FLOW_STAGES),\
 	$(eval $(call stage,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
-$(eval $(call stage,$(PARTITION),views,eco))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),views,eco)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),view_check,views)))
 $(eval $(call stage,$(PARTITION),equivalence,scan_stitch))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),check,scan_stitch)))
 
 # The top reads the partition's final views and merges its GDS
 $(BUILD)/$(BLOCK)/synth.sum: $(BUILD)/$(PARTITION)/views.done
 $(BUILD)/$(BLOCK)/gds.sum: $(BUILD)/$(PARTITION)/gds.done
+$(BUILD)/$(BLOCK)/views.sum: $(BUILD)/$(PARTITION)/views.done
 
 # Targets by stage and level
 STAGES := synth floorplan scan pdn global_place scan_stitch place cts route eco gds
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
 	$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).done)))
-views-$(PARTITION): $(BUILD)/$(PARTITION)/views.done
+$(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.done))
+$(foreach level,$(LEVELS),$(eval view-check-$(level): $(BUILD)/$(level)/view_check.done))
+
+# Hand-off views of both levels, each checked, with their GDS
+views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/gds.done $(BUILD)/$(level)/view_check.done)
 equivalence-$(PARTITION): $(BUILD)/$(PARTITION)/equivalence.done
 $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/check.done))
 
@@ -153,9 +184,9 @@ bumps: $(BUILD)/$(BLOCK)/eco.done flow/bumps.py
 	$(PYTHON_EXE) flow/bumps.py --def $(BUILD)/$(BLOCK)/final.def --out signoff/$(BLOCK).bumps.toml > /dev/null
 
 # Sign-off of both levels, built to GDS, the partition first, then the
-# project's own scripts
+# project's own scripts and the checked hand-off views
 OWN_CHECKS := scan-shift-$(PARTITION) scan-shift-$(BLOCK) four-state gate-sim-$(PARTITION) gate-sim-$(BLOCK) \
-	check-final-$(PARTITION) check-final-$(BLOCK) flat-timing
+	check-final-$(PARTITION) check-final-$(BLOCK) flat-timing views
 signoff: $(BUILD)/$(PARTITION)/gds.done $(BUILD)/$(BLOCK)/gds.done
 	signoff run signoff/$(PARTITION).toml
 	signoff run signoff/$(BLOCK).toml
@@ -166,7 +197,7 @@ clean-%:
 
 FORCE:
 
-.PHONY: FORCE ci-flow views-$(PARTITION) equivalence-$(PARTITION) pictures signoff bumps flat-timing \
+.PHONY: FORCE ci-flow views $(foreach level,$(LEVELS),views-$(level) view-check-$(level)) equivalence-$(PARTITION) pictures signoff bumps flat-timing \
 	check-final-$(PARTITION) check-final-$(BLOCK) $(foreach level,$(LEVELS),check-$(level)) \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
 .DELETE_ON_ERROR:

@@ -38,7 +38,8 @@ if {$corner eq "slow"} {
     # Clip the obstructions to the outline
     # The rails of the first and last rows reach half their width beyond the
     # outline, and so would the obstructions, over the approach to every pin
-    # at the north and south edges.
+    # at the north and south edges. Ten digits keep the top's 1134.918 um
+    # from rounding to 2 nm beyond its outline.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set width [expr {double([[$block getDieArea] dx]) / $dbu}]
@@ -54,7 +55,7 @@ if {$corner eq "slow"} {
         } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
             set in_obstructions 0
         } elseif {$in_obstructions && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(.*)$} $line -> head x0 y0 x1 y1 tail]} {
-            set line [format "%s%g %g %g %g%s" $head [expr {max($x0, 0)}] [expr {max($y0, 0)}] \
+            set line [format "%s%.10g %.10g %.10g %.10g%s" $head [expr {max($x0, 0)}] [expr {max($y0, 0)}] \
                 [expr {min($x1, $width)}] [expr {min($y1, $height)}] $tail]
         }
         lappend clipped $line
