@@ -118,11 +118,7 @@ for {set round 1} {$round <= $eco_rounds && [total $counts] > 0} {incr round} {
     remove_fillers
     set cells_before [cell_states]
 
-    # Repair limits, setup and hold
-    # The repairs time the extracted wires. An incremental global route
-    # opened before them had them time global routes instead, and hold
-    # repair then added 8,000 buffers for 233 endpoints a few picoseconds
-    # short (run R9).
+    # Repair limits, setup and hold on the extracted wires
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin \
@@ -179,9 +175,18 @@ for {set round 1} {$round <= $eco_rounds && [total $counts] > 0} {incr round} {
     # Stop once a round leaves as many violations as it found, since further
     # rounds on the partition traded hold at its ports for setup
     set fixed [expr {[total $after] < [total $counts]}]
+    set limits_fixed [expr {[dict get $after slew] < [dict get $counts slew] || [dict get $after cap] < [dict get $counts cap]}]
     set counts $after
     if {!$fixed} {
         puts "eco: round $round fixed nothing, stopping"
+        break
+    }
+
+    # Stop once timing is met and the limits no longer improve
+    # A further round on the top added 10,300 hold buffers with no hold
+    # endpoint short, while the slew misses on wires over the SRAMs stayed.
+    if {[dict get $counts setup] == 0 && [dict get $counts hold] == 0 && !$limits_fixed} {
+        puts "eco: round $round met timing and left the limits as they were, stopping"
         break
     }
 }
