@@ -2,16 +2,18 @@
 
 source /opt/signoff/sdc.tcl
 
-# Clock
-# The top's clock generator puts scan_clk on both clock pins in this mode.
-create_clock -name scan_clk -period 10000 [get_ports {clk_dfi clk_par}]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+# Clocks
+# The top's clock generator puts scan_clk on both clock pins in this mode,
+# and delays it into its clk_par tree by the divider's delay, so that the
+# trees keep the balance of mode func while shifting. The clk_par pin is
+# therefore as late against clk_dfi as in mode func, and scan_clk reaches it
+# as a clock of its own with the func constraints' latency. Hold repair then
+# takes no credit from an earlier clk_par tree.
+create_clock -name scan_clk -period 10000 [get_ports clk_dfi]
+create_clock -name scan_clk_par -period 10000 [get_ports clk_par]
+set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_par}]
+set_clock_uncertainty -hold 10 [get_clocks {scan_clk scan_clk_par}]
 
-# The top delays scan_clk into its clk_par tree by the divider's delay, so
-# that the trees keep the balance of mode func while shifting. The clk_par
-# pin is therefore as late against clk_dfi as in mode func, and hold repair
-# must not take credit from an earlier clk_par tree.
 set divider_delays {slow 109 typical 92 fast 78}
 set divider_corner slow
 foreach name {::corner_role ::SIGNOFF_ROLE} {
@@ -19,7 +21,7 @@ foreach name {::corner_role ::SIGNOFF_ROLE} {
         set divider_corner [set $name]
     }
 }
-set_clock_latency -source -clock scan_clk [dict get $divider_delays $divider_corner] [get_ports clk_par]
+set_clock_latency -source [dict get $divider_delays $divider_corner] [get_clocks scan_clk_par]
 
 # Variation
 set_timing_derate -early 0.95 -cell_delay

@@ -2,7 +2,7 @@ include = "signoff/subchannel.limits.toml"
 design = "designs/subchannel.json"
 patience = 2
 
-related_clocks = [["clk_dfi", "clk_par"]]
+related_clocks = [["clk_dfi", "clk_par"], ["scan_clk", "scan_clk_par"]]
 
 [files]
 synth = "build/subchannel/synth/subchannel.v"
@@ -34,6 +34,14 @@ scheme = "reset"
 from = ["rst_dfi_n", "rst_par_n"]
 modes = ["shift"]
 reason = "the same reset inputs in scan shift, where scan_clk clocks each domain's synchronizer"
+
+# scan_clk as it reaches the clk_par pin in scan shift, one divider delay
+# after the clk_dfi pin
+[[timing.clock]]
+name = "scan_clk_par"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.3]
 
 # Partition port budgets: the block's DFI and host budgets carried to the
 # partition's pins (specification, section Timing), and the check-symbol path
