@@ -22,9 +22,13 @@ def main(log_path, limits_path):
         print("check_figures: no figures in this run")
         return 0
 
+    # Goals on layout figures, such as the die area, are not the bench's
     failures = 0
     for goal in goals:
         name = goal["figure"]
+        if "bench_" not in goal.get("value", name):
+            print(f"check_figures: {name} is not a bench figure, left to sign-off")
+            continue
         if "value" in goal:
             try:
                 value = eval(goal["value"], {"__builtins__": {}}, dict(figures))
