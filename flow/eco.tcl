@@ -109,6 +109,13 @@ extract_wires $build_dir/eco.spef
 # budgets follow the clock arrivals
 read_scenes $design $timing_scenes
 
+# Trim the clock pads on the extracted wires, where the level has them
+set clock_script [file dirname [info script]]/eco_clocks_$design.tcl
+if {[file exists $clock_script]} {
+    source $clock_script
+    read_scenes $design $timing_scenes
+}
+
 set counts [violations]
 report_violations "before round 1" $counts
 if {[total $counts] == 0} {
