@@ -18,6 +18,14 @@ set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_hold_repair 0
 set hold_margin 0
 set hold_buffers 25
-# On the extracted wires only misses are repaired. A margin of 5 ps there
-# asked for 9,500 buffers on endpoints that sign-off passes.
-set routed_hold_margin 1
+# On the extracted wires only misses are repaired. Repair on the global
+# routes leaves thousands of endpoints within a picosecond of their hold
+# requirement, so a margin of 1 ps there took 6,600 to 8,000 buffers for
+# 28 to 233 endpoints that missed, and 5 ps took 9,500 (run R9).
+set routed_hold_margin 0
+
+# The ECO stage leaves slew alone at the top. Its misses are wires detoured
+# over the SRAM columns, which repair on the extracted wires made worse
+# (31 to 39 pins), and the 450 buffers that it adds there left the router
+# with violations (run R9).
+set eco_repair_design 0

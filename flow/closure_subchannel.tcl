@@ -19,3 +19,6 @@ set routed_hold_margin 5
 
 # Clock balance pads
 set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+
+# The ECO stage repairs slew and capacitance too
+set eco_repair_design 1

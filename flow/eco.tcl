@@ -46,6 +46,41 @@ proc total {counts} {
     return [tcl::mathop::+ {*}[dict values $counts]]
 }
 
+# Pad each hold miss at its endpoint
+# repair_timing -hold on the routed top added 5,200 buffers for 28
+# endpoints at most 1.8 ps short (run R9), so each missing endpoint gets a
+# delay buffer of its own instead, where its setup slack allows it.
+set hold_pad_cell BUFx2_ASAP7_75t_R
+set hold_pad_setup 40
+proc repair_hold_pins {margin} {
+    set pins {}
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set_mode $scene
+        foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            set name [get_full_name [get_property $end endpoint]]
+            if {[string first / $name] < 0} {
+                continue
+            }
+            dict set pins $name [get_property $end slack]
+        }
+    }
+    set_mode [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+    set padded 0
+    set skipped 0
+    dict for {name slack} $pins {
+        set pin [get_pins $name]
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup] || $setup < $::hold_pad_setup} {
+            incr skipped
+            continue
+        }
+        insert_buffer -buffer_cell $::hold_pad_cell -load_pins $pin -buffer_name hold_pad
+        incr padded
+    }
+    puts "eco: [dict size $pins] hold misses, $padded padded at their pins, $skipped left for lack of setup slack"
+}
+
 # Note the master and place of every cell
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -126,10 +161,11 @@ for {set round 1} {$round <= $eco_rounds && [total $counts] > 0} {incr round} {
     set cells_before [cell_states]
 
     # Repair limits, setup and hold on the extracted wires
-    repair_design
+    if {$eco_repair_design} {
+        repair_design
+    }
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $routed_hold_margin \
-        -max_buffer_percent $hold_buffers -warn_on_max_buffer_count
+    repair_hold_pins $routed_hold_margin
 
     # Legalize the changed cells only
     set locked {}
