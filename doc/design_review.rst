@@ -327,3 +327,114 @@ after the change. On the earlier RTL the unit bench fails and the workload's
    stream of data writes alone, GB/s                28.49       32.00
    block bench, lowest partition's rate, GB/s       28.48       32.00
    ===============================================  ==========  ==========
+
+Found in closure
+================
+
+The first whole sign-off runs (run R8) were read against the requirements
+together with the constraints, the flow and the RTL. The findings CR-2 to
+CR-5 came from that reading and CL-1 to CL-4 from a second reading of them.
+CR-1, a pair of phase outputs for the divided clocks, was withdrawn by CL-3.
+Each row gives the case as R8 showed it, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - CR-2
+     - The top missed setup by 78.2 ps on 155 host request inputs of the
+       partitions (func, SS), and flat timing by 94.3 ps on 2,002 endpoints
+       behind them. The top's own ``clk_dfi`` registers came out 48 ps after
+       the partitions' at SS, because the trees were balanced on placement
+       estimates that made the M6 trunks 50 ps slower than routed. The
+       derates on the trunk take a further tenth of the pin's insertion
+       delay, which neither level's budget carried.
+     - serious
+     - The top balances its own registers on global routes, against the
+       partitions' mean arrival that their views stage measures. The
+       partition's DFI and host budgets are derived in the specification
+       (section Timing budgets across the partition boundary): 462 ps and
+       512 ps at SS, and -20 ps at FF.
+     - top sign-off slack, flat timing in every mode and corner (run R9)
+   * - CR-3
+     - The top's static drop was 9.6 % on VDD and 25 % on VSS against
+       2.4 %. Each bump fed one point on a 1.6 um M9 strap, 9.5 um (VDD) and
+       34.5 um (VSS) from the nearest M8 crossing that the current could
+       use, which set a floor of 25 mV and 92 mV under every cell. The VSS
+       rails on the die edge got few via stacks between the edge pins, and
+       cells there hung on up to 117 um of rail.
+     - serious
+     - The bump array and the M8/M9 mesh are designed together, every site
+       over straps of its own rail, fed at their crossings. The bump script
+       fails on a site without them. The edge rows hold no cells.
+       The derivation is in the specification, section Power grid.
+     - top sign-off ir, both rails (run R9)
+   * - CR-4
+     - The partition's shift constraints clocked ``clk_dfi`` and ``clk_par``
+       at the same instant, while the top delays ``scan_clk`` into the
+       ``clk_par`` tree by the divider's delay. Hold repair in shift took
+       credit from a ``clk_par`` tree that is later in fact. Flat timing
+       missed hold in shift by 37.8 ps (SS, 46 endpoints) and 26.9 ps (FF,
+       80).
+     - serious
+     - The shift constraints give the ``clk_par`` pin the source latency of
+       the func constraints at each corner.
+     - flat timing, shift at SS and FF (run R9)
+   * - CR-5
+     - The partition holds about 10,500 hold buffers and the top 46,600
+       (not 11,700, which counts the tree stage only), with 20,700 long-wire
+       buffers in the top. In the partition 7,400 of them sit on scan shift
+       paths under a 20 ps hold margin. In the top 33,600 sit on the DFI and
+       host ports, most for scan shift, where the budgets counted from a
+       ``clk_par`` register one divider delay after the ``clk_dfi``
+       registers that launch those outputs. A further 10,800 came from a
+       hold round on the routed wires that found three endpoints failing.
+     - moderate
+     - The partition repairs hold to 5 ps, after the tree, on the global
+       routes and in the new ECO stage on the extracted wires. Its lanes,
+       which hold no register, no longer pay the clock offset at every
+       partition. The top repairs hold from the global routes on, and only
+       real misses in the ECO stage. In shift the top's DFI and host outputs
+       get the divider's delay back. The long-wire buffers cross the SRAM
+       columns, where M6 is the only free horizontal layer, and stay.
+     - counts by class before and after in run R9
+   * - CL-1
+     - CR-4 first blamed the clock multiplexers. The flat shift arrivals
+       span 523 to 611 ps at SS, which rules out a gap of 105 ps between the
+       trees.
+     - serious
+     - As CR-4. The offset is the one the func constraints use at each
+       corner, 109 ps at SS and 78 ps at FF.
+     - flat timing, shift at SS and FF (run R9)
+   * - CL-2
+     - CR-2 derived the partition's host budget as 450 + 25 + 33 = 508 ps,
+       which would still miss by about 55 ps. R8 lost 88 ps between the
+       levels.
+     - serious
+     - The derivation now takes the top's registers balanced to the
+       partitions', and the derate gap of a tenth of the trunk's delay
+       (27 ps at SS). The partition closes at 512 ps.
+     - top sign-off slack and flat timing, no setup miss on ``host*`` or
+       ``dfi*`` (run R9)
+   * - CL-3
+     - CR-1's toggle outputs carry no phase to a 500 MHz receiver, may
+       arrive up to 1,940 ps after launch, stop in a domain reset and take
+       chain data in scan shift.
+     - serious
+     - CR-1 is withdrawn. The specification states how each boundary gets
+       its divided clock or phase (section Clocks).
+     - specification, section Clocks
+   * - CL-4
+     - CR-3's feed model over a pad footprint would put a VDD strap under
+       every VSS bump and give VSS no feed. M7 alone drops about 5 mV
+       between M8 straps 50 um apart.
+     - serious
+     - As CR-3. The feeds are the own-rail crossings under each pad, and
+       the M8 straps of each rail stand 6.25 um apart, where M7 drops
+       0.08 mV.
+     - top sign-off ir, both rails (run R9)

@@ -3,82 +3,316 @@ Sorachi-ECC integration notes
 =============================
 
 ``sorachi_ecc`` is placed between the DDR5 PHY to its south and the memory
-controller's data path and scheduler to its north, with the DFI ports on the
-south edge, each partition's host ports above it and the scheduler and
-register ports at north center. A processor carries three of these blocks,
-each integrated on its own. The port timing and every protocol rule are in
-the Sorachi-ECC interface. This page lists what you receive and what the
-chip must do.
+controller's data path and scheduler to its north. A processor carries three
+of these blocks, and each is integrated on its own. The port timing and every
+protocol rule are given in the Sorachi-ECC interface.
 
-Views
-=====
+Outline and pins
+================
 
-The Makefile builds every view from a checkout (the README names the
-targets). The partition's views are delivered too, for a flat run or a
-rebuild of the top.
+The block is a hard macro of 1,134.92 x 156.06 um (the specification, section
+RTL freeze). Its LEF gives the width as 1,134.918 um. Partitions 0 to 3 sit
+in the west half and partitions 4 to 7, mirrored, in the east half, with the
+SRAMs and the shared logic in the centre (the specification, section
+Floorplan). The pins of partition n lie straight above and below that
+partition. Every signal pin is on M5, on the north or south edge, and the
+east and west edges carry none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 58 10 10
 
-   * - view
-     - use
-   * - GDS
-     - merged layout with both levels, for the chip's stream-out and checks
-   * - LEF
-     - abstract for chip floorplanning. The block obstructs M1 to M9 inside
-       its outline. Signal pins are on M5 at the north and south edges. The
-       supply connects through the bump array, not through pins at an edge.
-   * - Liberty
-     - timing model per corner, SS (0.63 V, 100 °C) for setup and FF
-       (0.77 V, 0 °C) for hold. Its arcs refer to ``clk_dfi`` and
-       ``scan_clk``. Give the scheduler paths a multicycle of 2 and the
-       register paths a multicycle of 4, counted from the ``clk_dfi`` edge on
-       which ``clk_par`` and ``clk_reg`` rise, because those clocks are
-       divided inside the block.
-   * - netlist
-     - gate-level Verilog of the top with the partitions as modules, for
-       gate-level simulation, equivalence and flat timing
-   * - SPEF
-     - parasitics per level and corner. For flat timing read the partition's
-       SPEF once for each instance (``u_subchannel0`` to ``u_subchannel7``)
-       with its path.
-   * - SDC
-     - one file per mode, ``func`` (clocks, generated clocks and port
-       budgets) and ``shift`` (``scan_clk`` and the scan ports)
+   * - place
+     - ports
+     - pins
+     - layer
+   * - south, below partition n
+     - ``dfi<n>_*`` (642), ``scan_in`` and ``scan_out`` bits [8n+7:8n] (16)
+     - 658
+     - M5
+   * - south centre
+     - ``clk_dfi``, ``scan_clk``, ``dfi_sync``, ``rst_dfi_n``, ``rst_par_n``,
+       ``rst_reg_n``, ``scan_mode``, ``scan_en``, ``scan_in`` and
+       ``scan_out`` bits [71:64]
+     - 24
+     - M5
+   * - north, above partition n
+     - ``host<n>_*``
+     - 578
+     - M5
+   * - north centre
+     - ``sched_*`` (301), ``reg_*`` (77)
+     - 378
+     - M5
+   * - over the whole block
+     - ``VDD`` and ``VSS``, the M9 straps of the supply mesh
+     - straps
+     - M9
 
-Figures that rest on the SRAMs' typical-only model are marked as estimates
-in the run records.
+The centre pins are spread over the 134.5 um of the centre between the outer
+SRAM columns (the specification, section Block outline). The LEF gives every
+pin's position.
+
+Inside its outline the top routes signals on M2 to M7 and clocks on M4 to M7,
+and the partitions use M1 to M6. The supply mesh is on M8 and M9, and no
+signal uses those two layers (the specification, section Power grid). The
+abstract obstructs every layer that the layout occupies over the whole
+outline, which is M1 to M9 and the threshold-implant layers. You therefore
+cannot route across the block on any metal layer. Reach the signal pins on
+M5 from the north and south edges.
+
+Supply, power and IR drop
+=========================
+
+The block's supply pins are the M9 straps of its mesh. The mesh is fed from
+above by a bump array, and the block assumes the array below (the
+specification, section Power grid). Place the chip's bumps exactly on these
+sites, because the straps under each site are arranged for that site's rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - sites
+     - 22 x 3 at a 50 um pitch, centred on the block, 33 per rail
+   * - first site
+     - (42.459, 28.030) um, VDD
+   * - rails
+     - VDD and VSS alternate along every row and every column
+   * - pad
+     - 16 um
+   * - mesh
+     - M8 and M9 straps 1.6 um wide, one of each rail every 6.25 um
+   * - under a VDD site
+     - VDD straps on M9 at 0 and ±6.25 um and on M8 at ±3.125 um from the
+       site centre
+   * - under a VSS site
+     - VSS straps on M9 at ±3.125 um and on M8 at 0 and ±6.25 um
+   * - feed points
+     - the six crossings of the site's own rail under its pad, each with a
+       14 x 14 via array from M8 to M9
+
+The static IR-drop budget is 3 % per rail (21 mV of the 0.7 V typical
+supply), counted from the bumps. The chip's own drop to the bumps is outside
+that budget.
+
+.. table:: IR-drop shares per rail (the specification, section Power grid)
+
+   ===========  ==============  ======================================
+   part         share           from and to
+   ===========  ==============  ======================================
+   top          2.4 %, 16.8 mV  bumps to partition pins and top cells
+   partition    0.6 %, 4.2 mV   its M6 pins to its cells
+   block        3 %, 21 mV      bumps to every cell
+   ===========  ==============  ======================================
+
+Run R8 missed both shares on the earlier grids (partition 0.62 %, top 9.6 %
+on VDD and 25 % on VSS). The Sorachi-ECC README, section Status, gives the
+figures of the current grids.
+
+.. table:: Power at the workload
+
+   ===============  =======  ================================================
+   level            power    source
+   ===============  =======  ================================================
+   ``subchannel``   19.8 mW  run R9, partition sign-off
+   ``sorachi_ecc``  244 mW   run R8, top sign-off, each partition at 20.2 mW
+   ===============  =======  ================================================
+
+At 0.7 V the block's figure is 349 mA per rail (the specification, section
+Power grid). It is an estimate, because the SRAMs count with 4 mW for a
+64x256 macro and 1 mW for a 64x28 macro and because the activity comes from
+a simulation without cell delays, which leaves glitches out.
 
 Clocks and the sync pulse
 =========================
 
-Bring ``clk_dfi`` from the PHY to the south-center pin. The block's clock
-trees are balanced from that pin, so the chip only has to deliver it with
-the DFI budgets in mind.
+``clk_dfi`` is the block's only functional clock port. Bring it from the PHY
+to the south-centre pin. ``clock_gen`` divides it by 2 for ``clk_par`` and by
+4 for ``clk_reg``, and the block's trees are balanced from the ``clk_dfi``
+pin to every register of both levels. In scan shift ``scan_clk`` drives all
+three trees instead. A clock buffer sits at the ``clk_dfi`` pin, ahead of
+the clock multiplexer in ``clock_gen``.
 
-The PHY's ``dfi_sync`` aligns the dividers one ``clk_dfi`` cycle after the
-block samples it (the interface, section Clocks and dfi_sync). Send the
-first pulse before you release any reset, because the dividers have no
-reset. Later pulses may come
-at any phase, also under traffic, because a pulse only stretches a clock
-phase and the partitions find the ``clk_par`` edges themselves. The scheduler
-and the register fabric run clocks of 500 MHz and 250 MHz whose rising edges
-fall on the same ``clk_dfi`` edges, aligned by the same pulse.
+.. table:: Insertion delay to the registers (ps, nominal, flat timing of run R9)
 
-In scan shift, set ``scan_mode`` and ``scan_en`` to 1, hold ``clk_dfi`` low
-and run ``scan_clk``; in the functional mode hold ``scan_clk`` low. The
-clock multiplexers are plain logic, so the idle clock must not toggle. The
-SRAMs are not written in shift. The flops hold arbitrary values
-afterwards, so apply all three resets before functional use.
+   ==================  ===========  ===========  ===========  ============
+   mode, corner        ``clk_dfi``  ``clk_par``  ``clk_reg``  ``scan_clk``
+   ==================  ===========  ===========  ===========  ============
+   func, SS            574 to 610   559 to 612   605 to 613
+   func, FF            340 to 376   350 to 378   350 to 358
+   shift, SS                                                  551 to 605
+   shift, FF                                                  328 to 364
+   cap at SS           600          715          715
+   ==================  ===========  ===========  ===========  ============
 
-Power
+The release run's figures replace these. The caps are those of the
+specification, section Clock tree plan, which plans 550 ps at every register
+at SS.
+
+No clock or phase port leaves the block. The scheduler port runs on
+``clk_par`` and the register port on ``clk_reg``, and your scheduler and
+register fabric take the phase of both clocks from ``dfi_sync``. The pulse
+loads the block's dividers at a known ``clk_dfi`` edge, and your own
+dividers must be loaded the same way at the same edge (the interface,
+section Clocks and dfi_sync, gives the realignment cycle by cycle). The
+rising edges of the 500 MHz and 250 MHz clocks then fall on the same
+``clk_dfi`` edges on both sides.
+
+The dividers have no reset, so send the first pulse before you release any
+reset. Later pulses may come at any phase, also under traffic, because a
+pulse only stretches a clock phase and the partitions find the ``clk_par``
+edges themselves.
+
+Port timing
+===========
+
+Every budget is the part of the cycle taken outside the block at SS, at the
+block's pin. It is counted from the mean clock arrival of the block's own
+registers, not from the edge at the clock pin. For an input, the data must
+reach the pin at most one budget after the clock edge reaches the block's
+registers on average. For an output, the block's data is at the pin one
+budget before the next such edge. Your launching and capturing registers
+should therefore see the same edge at the same time as the block's registers,
+about 550 ps after it reaches the block's ``clk_dfi`` pin at SS by the plan
+(574 to 610 ps in run R9). Any amount by which your clock arrives later at a
+launching register, or earlier at a capturing one, comes out of your budget.
+The minimum budget of 0 means that the block's outputs do not change before
+that reference edge and that your inputs must not change before it either.
+Your hold time, and any lateness of your capturing clock against the
+reference, are yours to cover.
+
+.. table:: Port budgets (the interface, section Ports, and the block's constraints)
+
+   ==========================  ============  =====  ======  ===
+   ports                       clock         mode   max     min
+   ==========================  ============  =====  ======  ===
+   ``dfi<n>_*``, ``dfi_sync``  ``clk_dfi``   func   400 ps  0
+   ``host<n>_*``               ``clk_dfi``   func   450 ps  0
+   ``sched_*``                 ``clk_par``   func   900 ps  0
+   ``reg_*``                   ``clk_reg``   func   2.0 ns  0
+   ``scan_in``, ``scan_out``   ``clk_dfi``   func   500 ps  0
+   every port                  ``scan_clk``  shift  3.0 ns  0
+   ==========================  ============  =====  ======  ===
+
+In shift, the DFI and host outputs may change up to 110 ps at SS (70 ps at
+FF) before the reference edge (the block's shift constraints). They leave
+``clk_dfi`` registers, while the reference register sits on the ``clk_par``
+tree, which ``scan_clk`` reaches later. The resets are asynchronous and not
+timed at the ports.
+
+The views assume that a BUFx4_ASAP7_75t_R drives every input and that every
+output drives 4 fF (the block's constraints and its sign-off). The Liberty
+views are written without that driver, so your timer applies your own
+drivers to the model's input pins. The model's tables cover other input
+transitions and loads, but the block's own sign-off checked only the assumed
+driver and load.
+
+Scan test
+=========
+
+The block has 72 chains. Partition n uses ``scan_in`` and ``scan_out`` bits
+[8n+7:8n], and the top uses bits [71:64]. Chains do not mix clock domains.
+
+.. table:: Chains as stitched (the specification, section Test)
+
+   ===============  ============  ===========  ==============
+   level            chains each   domain       length
+   ===============  ============  ===========  ==============
+   each partition   7             ``clk_dfi``  1,689 to 1,690
+   each partition   1             ``clk_par``  134
+   top              7             ``clk_par``  1,022 to 1,023
+   top              1             ``clk_reg``  40
+   ===============  ============  ===========  ==============
+
+Shift at 10 ns (100 MHz). The longest chain then takes 16.9 us. For shift,
+set ``scan_mode`` and ``scan_en`` to 1, hold ``clk_dfi`` low and run
+``scan_clk``. In the functional mode hold ``scan_clk`` low. The clock
+multiplexers are plain logic, so the idle clock must not toggle. The SRAMs
+are not written in shift. The flops hold arbitrary values afterwards, so
+apply all three resets before functional use. All 72 chains shift in run R9.
+
+Views
 =====
 
-Place a bump array over the block at a 50 um pitch, alternating VDD and VSS.
-The block's M8 and M9 mesh lands on those bumps, and its static IR budget of
-3 % per rail is counted from the bumps. The chip's own drop to the bumps is
-outside that budget.
+``make views`` builds the views of both levels from a checkout, with their
+GDS, and runs the view checks. The partition's views are delivered too, for
+flat timing or a rebuild of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - view
+     - content
+     - checked against
+   * - GDS
+     - merged layout of both levels. The SRAMs have no layout in the kit and
+       stay empty cells, so merge their layouts yourself.
+     - sign-off DRC and LVS of each level. In run R9 the partition is
+       clean, and the README gives the top's state.
+   * - LEF
+     - abstract with the pins, the M9 supply straps and the obstructions
+       given under Outline and pins
+     - the routed database: size, every port a pin with its direction and
+       a shape, both supply pins, obstructions inside the outline. Pin
+       positions are not compared. The partition's LEF is also checked by
+       the top's sign-off (macros), as the one the top's layout was made
+       with.
+   * - Liberty
+     - timing model of the functional mode per corner: slow (SS, 0.63 V,
+       100 °C), fast (FF, 0.77 V, 0 °C) and typical (TT). Shift has no
+       model.
+     - the routed database at each corner: for the first and last port of
+       each interface and direction, every arc within 3 ps or 2 %, read at
+       zero input transition and 4 fF. The other ports' arcs are not
+       compared. The top's sign-off (macros) checks the partition's Liberty
+       for its pins and directions only.
+   * - netlist
+     - gate-level Verilog of each level. The top's netlist holds the
+       partitions (``u_subchannel0`` to ``u_subchannel7``) and the SRAMs
+       as instances, and the partition's netlist gives the partitions'
+       content.
+     - the RTL, by the equivalence checker, with the partitions and SRAMs
+       as black boxes at the top
+   * - SPEF
+     - parasitics per level and corner. For flat timing read the
+       partition's SPEF once for each instance, with its path.
+     - the routed database: the same nets and each net's total capacitance
+       within 1 %. Resistances are not compared.
+   * - SDC
+     - one file per mode, ``func`` (clocks, generated clocks and port
+       budgets) and ``shift`` (``scan_clk`` on all trees)
+     - the project's constraints: the worst slack of every path group in
+       both modes within 0.1 ps, at SS only
+
+Every arc of the model is related to ``clk_dfi``. The block's constraints
+time all functional clocks together, with ``clk_par`` and ``clk_reg``
+generated inside the block, and no path needs a multicycle (the
+specification, section Clocks). The model carries no generated clock, so a
+timer that reads only the model times the scheduler and register ports over
+one ``clk_dfi`` cycle, where the block launches and captures them on
+``clk_par`` and ``clk_reg`` edges 2 ns and 4 ns apart. That result is
+pessimistic by 1 ns and 3 ns. Time those ports on the netlist and SPEF, with
+``clk_par`` and ``clk_reg`` generated where the block's constraints generate
+them (``u_clock_gen.u_par_buffer.u_buffer/Y`` and
+``u_clock_gen.u_reg_buffer.u_buffer/Y``), or hold them to the interface's
+budgets.
+
+On the databases of run R9 the Liberty arc check fails on both levels.
+The block's model drops the paths launched by ``clk_par`` to
+``host<n>_wack_valid`` at FF and typical, so those clock-to-output arcs are
+up to 27.9 ps optimistic there (16 of 308 sampled arcs at FF). At SS all
+320 sampled arcs agree. In the partition's model 2 of 89 sampled arcs at SS
+are outside 3 ps or 2 %. Do not trust these arcs until the models are
+fixed. Add the error as margin, or time those ports on the netlist and
+SPEF.
+
+The SRAMs have a typical view only, so every figure that rests on them away
+from the typical corner is an estimate. The constraints derate them by 10 %
+instead of 5 % for that reason.
 
 Controller obligations
 ======================

@@ -330,7 +330,8 @@ Correction queue depth
 
 To sustain one corrected pair every 16 / ``DECODERS`` cycles, the queue needs
 as many slots as pairs that are in flight over one slot's occupancy (Little's
-law). The 3-bit slot number caps the depth at 8.
+law). The 3-bit slot number, which every entry read carries through the
+symbol port and the bank and back, caps the depth at 8.
 
 .. math::
 
@@ -353,6 +354,12 @@ figures (SS, 1.0 ns) for each ``DECODERS`` setting.
    3             8         74,207  21,708  11,884
    4             8         80,420  22,587  12,791
    ============  ========  ======  ======  =========
+
+Three and four decoders need 9 and 12 slots, so with 8 they cannot sustain
+16 / ``DECODERS`` cycles a corrected pair (run R1). Only ``DECODERS`` = 1 and 2
+meet the correction rate. A wider slot number would change the symbol port's
+and the bank's entry-read fields and is not made, so settings 3 and 4 stay
+listed as falling short of the rate.
 
 ``DECODERS`` is 1. One decoder meets the interval target (one corrected pair
 per 15.97 cycles in the decoder's unit bench, against 16) and is the setting
@@ -764,6 +771,15 @@ register to every partition, where it was registered twice more. After a
 cycles for a few cycles, and the port took one acknowledgement twice (the
 design review, IR-1).
 
+Every port on a divided clock must have that clock, or its phase, at the
+boundary. The partition's check-symbol ports and lanes run on ``clk_par``,
+and the partition receives ``clk_par`` itself on its ``clk_par`` pin. The
+block's scheduler port (``clk_par``) and register port (``clk_reg``) have no
+clock output. The neighbours take the phase of both from ``dfi_sync``, which
+loads both dividers at a known ``clk_dfi`` edge (the interface, section Clocks
+and dfi_sync), in the way that the scheduler's own divider does. No port is
+added for this.
+
 All functional clocks are timed together. A bundle request launches on
 ``clk_dfi`` at an edge that is not a ``clk_par`` edge and is captured by the
 bank at the next ``clk_par`` edge, the 1 ns relation that timing analysis
@@ -884,9 +900,10 @@ Block outline
 
 The block width is the sum of its parts:
 6 + 4 x 103.52 + 3 x 6 + 6 + 261 + 6 + 3 x 6 + 4 x 103.52 + 6 = 1,137 um.
-Its height is 10 + 135 + 10 = 155 um, an aspect of 7.3:1. The top's floorplan
-gives 1,137.08 x 154.98 um on the site and row grid, and its check finds no
-channel wider than 10.03 um.
+Its height is 10 + 135 + 10 = 155 um, an aspect of 7.3:1. With the
+partitions' outline of the RTL freeze (103.248 x 134.46 um) the top's
+floorplan gives 1,134.92 x 156.06 um on the site and row grid, and the
+routed database's check finds no channel wider than 10.80 um (run R9).
 
 .. table:: Block pins
 
@@ -935,25 +952,53 @@ macros take 8 x (1,556.1 + 87.8) = 13,150 um², and the top's cells
 Timing budgets across the partition boundary
 --------------------------------------------
 
-The partition is closed alone with the budgets below, all at SS. The host
-and DFI ports keep the block's external budgets (given in the interface),
-with the top's short channel crossings inside the block's share.
+The partition is closed alone, so each of its port budgets must hold
+whatever the top leaves of the block's budget (given in the interface). Both
+levels count a budget from the mean arrival of their own registers, and the
+top's trees bring its own ``clk_dfi`` registers to the partitions' mean
+arrival at both corners (section Clock tree plan). The timing derates still
+open a gap between the two references. At the top, a path into a partition
+starts at the top's reference register timed late (x 1.05) and ends at the
+partition's clock pin timed early (x 0.95), while the partition times its own
+reference register late from that pin. The trunk to the pin, insertion P,
+is therefore taken 0.1 x P apart. Outputs lose the same amount the other way
+round. For hold at FF the gap works against the partition, so its minimum
+budget is negative.
+
+.. table:: Partition budgets for the DFI and host ports (ps, flat timing of run R8 for P)
+
+   =================================================  ===============  ==========
+   term                                               max, SS          min, FF
+   =================================================  ===============  ==========
+   block budget, host / DFI                           450 / 400        0
+   top's port buffer and channel wire                 +25              +8
+   derates on the trunk, 0.1 x P (P = 269 and 181)    +27              -18
+   tolerance of the top's tree balance                +10              -10
+   partition budget, host / DFI                       512 / 462        -20
+   =================================================  ===============  ==========
+
+P is the mean nominal arrival of ``clk_dfi`` at the partitions' clock pins
+in flat timing. The same terms apply to inputs and outputs. The check-symbol bundles and
+the register ports have the budgets below.
 
 .. table:: Check-symbol bundle of partition 0, the longest path (1 ns, ``clk_dfi`` to ``clk_par``)
 
    =================================================================  ==========  ======
    segment                                                            budget      total
    =================================================================  ==========  ======
-   clock pin to bundle pin in the launching partition                 150 ps      150 ps
-   three lane crossings (``ftq`` to ``ftr``, buffered at both edges)  3 x 130 ps  540 ps
-   partition 3's inner edge to the bank register, setup included      200 ps      740 ps
-   setup uncertainty (3 % of 1 ns)                                    30 ps       770 ps
+   clock pin to bundle pin in the launching partition                 200 ps      200 ps
+   three lane crossings (``ftq`` to ``ftr``, buffered at both edges)  3 x 120 ps  560 ps
+   partition 3's inner edge to the bank register, setup included      200 ps      760 ps
+   setup uncertainty of ``clk_par``                                   60 ps       820 ps
    =================================================================  ==========  ======
 
-That leaves 230 ps, the smallest margin of any planned path, so every run
-record from placement on reports it. The responses take the same route
-within 2 ns. The configuration and status wires run up to about 500 um in the
-north channel. ``cfg_*`` gets 500 ps in the top and 300 ps in the partition.
+That leaves 180 ps, the smallest margin of any planned path. The
+partition's constraints give these shares to its own pins and to each lane
+(the requests' window is 940 ps), and the responses take the same route
+within 2 ns. A lane holds no register, so its outputs take a minimum
+budget of 30 ps, which a bare feedthrough meets, and its hold is timed once
+at the capturing register in flat timing. The configuration and status
+wires run up to about 500 um in the north channel. ``cfg_*`` gets 500 ps in the top and 300 ps in the partition.
 ``stat_*`` runs from a register in the partition to the register block's
 ``clk_dfi`` copy, with 200 ps in the partition and 550 ps in the top. The
 reset inputs go only to synchronizers and are not timed.
@@ -983,28 +1028,35 @@ it, so both clocks reach the ratio-path registers together.
    margin                                     50           165          165
    =========================================  ===========  ===========  ===========
 
-The built trees (run R8) follow the plan with a longer trunk and a
-shorter partition tree. The divider stage takes 121 ps at SS, so the
-partitions' own clk_par offset of about 97 ps leaves little for the trunk
-to take up.
+The built trees of run R9 follow the plan with a longer partition tree.
+The top balances its trunks and its own registers against the partitions'
+mean register arrival, which each partition's views stage measures behind
+its clock pins. It times the trees on global routes for that, since the
+placement estimate made the M6 trunks 50 ps slower than routed (run R8).
 
-.. table:: Built trees at SS (ps, from the ``clk_dfi`` port, without derates)
+.. table:: Built trees at SS (ps, from the ``clk_dfi`` port, nominal, flat timing of run R9)
 
    ===========================================  ===========  ===========  ===========
    segment                                      ``clk_dfi``  ``clk_par``  ``clk_reg``
    ===========================================  ===========  ===========  ===========
-   port, multiplexer and divider stage          48           169          181
-   trunk to partition pins                      268          266          none
-   partition pins                               316          435          none
-   tree in the partition, mean                  268          150          none
-   registers, flat timing, earliest to latest   524 to 591   528 to 602   581 to 588
+   partition pins, mean                         286          416          none
+   tree in the partition, mean                  275          146          none
+   partitions' registers, mean                  561          563          none
+   top's own registers, mean                    549          567          577
+   registers, earliest to latest                543 to 579   553 to 581   573 to 581
    cap                                          600          715          715
-   skew within the domain, flat timing          64           77           7
+   skew within the domain                       46           30           9
    ===========================================  ===========  ===========  ===========
 
-The top's own registers hang on the trunks, and delay pads on their core
-trees bring them to the partitions' registers. The worst ratio-path pair
-differs by 75 ps at SS.
+The global routes did not give the trunks within the tolerance either.
+They put the ``clk_par`` pins 162 ps after the ``clk_dfi`` pins, so two
+pads went onto the ``clk_dfi`` trunk, while routed and extracted the offset
+was 100 ps. The ECO stage therefore measures the partitions' and the top's
+register arrival again on the extracted wires of the routed database and
+takes out the pads that exceed the tolerance, in run R9 both pads of the
+``clk_dfi`` trunk and one pad each of the ``clk_par`` and ``clk_reg`` core
+trees. The table gives the result. The worst ratio-path pair differs by
+30 ps at SS and 36 ps at FF.
 
 Skew is held to 100 ps within each domain across all partitions and the top,
 and between ``clk_dfi`` and ``clk_par`` at every ratio-path register pair. The
@@ -1033,10 +1085,99 @@ cells, and 2.4 % (16.8 mV) in the top, from the bumps to the partition pins
 and the top's cells. The SRAMs are taken at 4 mW for a 64x256 macro and 1 mW
 for a 64x28 macro.
 
-With the power estimate of 320 mW (section Sizes and power), the block draws
-about 460 mA at 0.7 V. The outline holds 22 x 3 = 66 bump sites, 33 of them
-VDD, about 14 mA each. A partition draws about 49 mA spread over
-103.5 x 135 um.
+In the partition, the M5 pairs and the M6 pairs both repeat every 5.4 um.
+At 10.8 um the drop along the M1 and M2 rails between M5 straps held the
+partition at 0.62 %, and wider M5 straps lost their vias to the edge rows
+between the north and south pins. At 5.4 um an analysis of the routed
+partition reads 0.37 % (VDD) and 0.34 % (VSS).
+
+The block is fed from a bump array of 22 x 3 sites at a 50 um pitch, centred
+on the die, with VDD and VSS alternating along every row and every column.
+Each site has a 16 um pad. The first site is at (42.459, 28.030) um and is
+VDD. Under the array, M8 and M9 form a mesh of 1.6 um straps with one strap of
+each rail every 6.25 um. A VDD strap on M9 runs through every bump column,
+and a VSS strap on M8 runs along every bump row. The VSS M9 straps and the VDD
+M8 straps are placed halfway between them.
+
+With a checkerboard, every column holds sites of both rails. For that reason
+no single M9 strap can lie under the centre of every site. Instead, the straps
+of a site's own rail under its pad are arranged symmetrically about the site
+centre, as listed in the table below. A VDD site sits over three VDD M9
+straps (at 0 and +/-6.25 um) and two VDD M8 straps (at +/-3.125 um). A VSS site
+sits over two VSS M9 straps (at +/-3.125 um) and three VSS M8 straps (at 0 and
++/-6.25 um). The pad feeds the six crossings of its own rail's straps, and each
+crossing carries a full 14 x 14 via array from M8 to M9. The bump script
+fails if a site has no strap of its own rail under its pad, or if those
+straps are not centred on the site. The feed points that it writes for
+sign-off are these six crossings.
+
+.. table:: Straps of a site's own rail beneath its pad (offsets from the site centre)
+
+   ====  ======================  ======================  ===========
+   rail  M9 straps (um)          M8 straps (um)          feed points
+   ====  ======================  ======================  ===========
+   VDD   -6.25, 0, +6.25         -3.125, +3.125          6
+   VSS   -3.125, +3.125          -6.25, 0, +6.25         6
+   ====  ======================  ======================  ===========
+
+Feeds must sit on crossings because a point feed on a thin strap drops its
+whole current along the strap before it reaches the first via. On a 1.6 um M9
+strap (0.25 ohm/um), 10.6 mA loses 2.65 mV for every micrometre that the feed
+lies from the nearest M8 crossing.
+
+The mesh is sized from the block's current. At the sign-off power of 244 mW
+and 0.7 V, each rail carries 349 mA. That is 10.6 mA for each of the 33 sites
+of a rail, or 1.76 mA for each feed point. The drop that the top may add is
+2.4 % (16.8 mV) per rail. M8, M9 and M7 have 0.401 ohm a square, V7 has
+8.2 ohm a cut and V8 has 6.3 ohm a cut. One 1.6 um strap every 6.25 um covers
+25.6 % of a layer for each rail (51 % for both). The sheet resistance of a
+rail is then 0.401 / 0.256 = 1.57 ohm a square, on M8 across the die and on
+M9 along it. Each site serves 1134.92 x 156.06 / 33 = 5,367 um2 of die, which
+is a disc of 41.3 um radius. The current spreads from the pad (8 um radius)
+out to that radius, so the drop is
+
+   I R / 2 pi x (ln(41.3 / 8) - 1/2) = 10.6 mA x 1.57 ohm / 2 pi x 1.14 = 3.0 mV.
+
+No signal uses M8 or M9, because the router's top layer is M7. The straps are
+1.6 um wide, like the ones that passed DRC in the kit, and stand 1.525 um
+apart, above the kit's 1.0 um spacing for wide metal. M7 keeps its 0.544 um
+straps every 10.8 um per rail. Its current per strap is 21.3 uA for each
+micrometre of strap (1.97 A/mm2 over 10.8 um). Between M8 straps of the same
+rail 6.25 um apart, it drops R i p^2 / 8 = 0.737 ohm/um x 21.3 uA/um x
+(6.25 um)^2 / 8 = 0.08 mV. At a 50 um M8 pitch, the same formula gives 4.9 mV.
+
+Over the SRAMs the grid has M5 straps every 1.35 um and M7 straps every
+5.4 um, eight and two times as dense as in the core, with M6 at the core's
+pitch because M6 is the only horizontal signal layer there. A 64x28 macro is
+6 um tall and gets one M6 strap of each rail, so its current spreads on the
+vertical layers. With M5 and M6 at the core's pitch its current went up
+through five two-cut vias from M5 to M6, and the macro read up to 27 mV.
+The top's floorplan has no row along the north and south die edges. Those
+rows' VSS rails would lie on the edge, where the signal pins leave room
+for only a few via stacks, and cells there hung on up to 117 um of rail
+(70 mV in run R8). Where an SRAM's grid meets a core M6 strap at the
+macro's edge, the grid script drops the narrow M6-M7 via arrays that
+pdngen puts inside the core's full ones, which break the V6 cut spacing.
+
+.. table:: Drop shares of the top's grid, per rail
+
+   ==============================  ==================================  ===================  ========
+   path                            geometry                            resistance           drop
+   ==============================  ==================================  ===================  ========
+   pad to the mesh edge of a site  M8 and M9, 1.6 um every 6.25 um     1.57 ohm a square    3.0 mV
+   V8 at a feed point              14 x 14 cuts                        0.032 ohm            0.06 mV
+   V7 at an M7 crossing            21 x 7 cuts, 0.13 mA                0.056 ohm            0.01 mV
+   M7 between M8 straps            0.544 um every 10.8 um              0.74 ohm/um          0.08 mV
+   M6 and below, SRAM pins         as in the partitions                (analysis)           5 mV
+   whole top, worst point          analysis at 244 mW                                       9.7 mV
+   ==============================  ==================================  ===================  ========
+
+A static analysis of the run R8 placement on this grid at 244 mW gives a
+worst drop of 9.3 mV (1.33 %) on VDD and 9.7 mV (1.38 %) on VSS, with an
+average of 3.0 mV on each rail and the worst points at the tag SRAMs. The
+partitions add their own 0.6 % inside, from their M6 pins to their cells. A
+mesh of one strap per rail every 12.5 um read 16.8 mV and 16.1 mV, with a
+third of the feed points. The sign-off figure is in the README.
 
 Test
 ====
@@ -1071,13 +1212,14 @@ Sizes and power
    figure                     ``subchannel``              ``sorachi_ecc`` own
    =========================  ==========================  ==========================
    ``DECODERS``, CQ_DEPTH     1, 3                        none
-   instances                  37,860 at synthesis,        29,207 at synthesis,
-                              53,250 routed               117,981 routed
-   cell area                  8,582 um² routed            about 12,900 um² routed
-   SLVT instances             6.3 % routed                7.0 % routed, 6.5 % for
-                                                          the whole block
+   instances                  38,064 at synthesis,        29,207 at synthesis,
+                              48,311 routed (R9)          79,256 routed (R9)
+   cell area                  8,294 um² routed (R9)       about 9,400 um² of cells
+                                                          routed (R9)
+   SLVT instances             7.8 % routed (R9)           7.5 % routed, 7.7 % for
+                                                          the whole block (R9)
    macro area                 none                        13,150 um²
-   power (workload)           20 mW (sign-off run R8)     see the block's sign-off
+   power (workload)           19.8 mW (sign-off run R9)   see the block's sign-off
                                                           run
    =========================  ==========================  ==========================
 
@@ -1086,11 +1228,13 @@ queue and 32,000 with five slots. It left out the correction-queue slots that
 the measured occupancy needs and the inverters that ASAP7's flops bring,
 because they have only an inverted output. With one decoder the partition
 synthesizes to about 38,000 cells (37,860 at the RTL freeze), and its
-planned size is corrected to that. The function is unchanged. The top
-grows from 29,207 cells at synthesis to 117,981 routed: about 10,000 port
-buffers, 21,000 buffers on the long wires to the partitions and across
-their edges, 11,700 hold buffers (port paths and the SRAM inputs) and the
-clock trees. At most 28 % of the instances may be SLVT.
+planned size is corrected to that. The function is unchanged. The
+partition's synthesis count moved to 38,064 when its port budgets changed
+(the derived budgets, section Timing budgets across the partition
+boundary). The top grows from 29,207 cells at synthesis to 79,256 routed
+(run R9, 117,981 in R8): about 10,000 port buffers, 22,000 buffers on the
+long wires over the SRAM columns and the centre channel, 8,300 hold buffers
+and the clock trees. At most 28 % of the instances may be SLVT.
 
 The power figures take about 1.5 fJ per flop and cycle for the clock and the
 data together, 12,000 x 1.5 fJ x 1 GHz = 18 mW in a partition, and about
