@@ -162,6 +162,31 @@ on scan shift and 10,800 from a routed round for three failing endpoints.
 The long-wire buffers sit over the SRAM columns and the centre channel,
 where M6 is the only horizontal layer, and their cause is unchanged.
 
+Top sign-off
+------------
+
+The top's whole run on the route stage's database (``signoff run
+signoff/sorachi_ecc.toml -j 10 --record``, commit a958d3d) was killed by
+the kernel's out-of-memory handler nine minutes in, after lock, size,
+structure, design, equiv, bench, coverage, placement and gatesim had
+passed, while a CI rehearsal ran beside it. The whole run on the final
+database (``-j 8 --record``, commit 2eefffd) started at 10:16 and had
+passed, in its first 37 minutes:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 538 s
+   PASS  rtl          6 of 6 items passed, 752 s
+   PASS  mutants      2 of 2 items passed, 1458 s
+   PASS  lvs          7 of 7 items passed, 1945 s
+   PASS  placement    4 of 4 items passed, 1980 s
+   PASS  grid         7 of 7 items passed, 2134 s
+
+with lock, size, design, structure, equiv, bench, coverage and gatesim
+before them. Slack, electrical, ir, drc, clocks, routing, sdc,
+constrained, exceptions, parasitics, corners, power, macros and levels had
+not reported when it was stopped at the landing.
+
 Flat timing
 -----------
 

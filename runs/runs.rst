@@ -131,14 +131,14 @@ run that decided something.
      - 8,582.2; 137,130 with the partitions and SRAMs
      - ``r8_signoff_both_levels.rst``
    * - R9
-     - f0de9af (partition database), 160ebd2 (top database), a958d3d (sign-off runs)
+     - f0de9af (partition), 160ebd2 and 2eefffd (top route and ECO), 1255c8b and 2eefffd (sign-off runs)
      - both
-     - routing (the top's ECO stage failed), whole sign-off runs, flat timing, own checks
-     - +35.3 (partition, sign-off); +9.1 (top, routed, flow); -12.1 flat (rst_par_n bound)
-     - 0 (partition); -17.3 flat
-     - +7.1 (partition, FF); -3.2 (top, routed, func FF, 136); -36.5 flat (shift, SS)
+     - ECO stage, partition sign-off PASS, top sign-off stopped at landing, flat timing, own checks
+     - +35.3 (partition, sign-off); +11.2 (top, extracted, flow); -12.1 flat (rst_par_n bound)
+     - 0 (partition); -24.2 flat
+     - +7.1 (partition, FF); met (top, extracted, flow); -5.7 flat (shift, FF, 353)
      - 0
      - 0 at both levels
-     - 48,311; 79,256
-     - 8,294.1; 133,630 with the partitions and SRAMs
+     - 48,311; 79,304
+     - 8,294.1; 133,632 with the partitions and SRAMs
      - ``r9_closure.rst``

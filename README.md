@@ -11,46 +11,50 @@ the parity cache (16 SRAM macros), its fetcher and writeback engine, the
 scheduler port and the register block. It is built in the ASAP7 kit at a
 1 GHz DFI clock.
 
-![Routed block, M1 to M9](doc/images/sorachi_ecc.png)
+![Routed block, M1 to M7](doc/images/sorachi_ecc.png)
 
-![Routed subchannel partition, M1 to M6](doc/images/subchannel.png)
-
-The pictures show the routed block (1,135 x 156 um, the eight partitions
-beside the centre's SRAMs and bank logic) and one `subchannel` partition
-(103 x 134 um), both of run R8.
+The picture shows the routed block of run R9 (1,135 x 156 um, the eight
+partitions beside the centre's SRAMs and bank logic), with the M8 and M9
+supply mesh left out. A picture of the partition is in
+[doc/images/subchannel.png](doc/images/subchannel.png).
 
 ## Status
 
 The RTL is frozen at commit 4d33336 with `DECODERS` = 1 (the
-specification, section RTL freeze). Both levels reach GDS with no router
-violation, and whole sign-off runs of both were run (run R8). The block
-is **not signed off**: the partition's run ends `SIGNOFF FAIL` on its IR
-drop, and the top's run had failed four checks and had seven still to
-report when it was cut at landing. The misses stand in
-[signoff/pending](signoff/pending) with their figures. The figures
-below come from the runs named in the last column; [runs/runs.rst](runs/runs.rst)
-gives each run's commit. Run R8's databases were built from commit 1475778,
-and its records are in [runs/r8_signoff_both_levels.rst](runs/r8_signoff_both_levels.rst).
+specification, section RTL freeze). Run R9 closed most of run R8's misses
+(the design review, section Found in closure) and is recorded in
+[runs/r9_closure.rst](runs/r9_closure.rst). The partition's whole run ends
+`SIGNOFF PASS` (27 checks, with the constraints of commit 1255c8b on R9's
+database). The block is **not signed off**: the top's
+whole run on its final database (commit 2eefffd) had passed 14 checks
+(lock, size, design, structure, equiv, bench, coverage, gatesim,
+crossings, rtl, mutants, lvs, placement, grid) and failed none when it was
+stopped at the landing, with slack, electrical, ir, drc, clocks, routing,
+sdc, constrained, exceptions, parasitics, corners, power, macros and levels
+still to report. Run R9's partition database comes from commit f0de9af, the top's from the
+route stage of commit 160ebd2 and the ECO stage of commit 2eefffd. The
+misses stand in [signoff/pending](signoff/pending) with
+their figures; [runs/runs.rst](runs/runs.rst) gives each run's commit.
 
 | target (specification's limit) | limit | measured | run |
 | --- | --- | --- | --- |
-| line-pair rate of the slowest partition | at least 32 GB/s | 32.00 GB/s (RTL and routed netlists) | R8 sign-off bench, R8 gate-level bench |
-| clean read latency, last DFI beat to last host beat | at most 8 cycles | 5 cycles, also on the routed netlists of both levels | R8 |
-| corrected-pair interval times decoders | at most 16 | 16.0 x 1 | R8 |
-| decoders per partition | 1 to 4 | 1 | RTL freeze |
-| line-pair rate, corrected-pair interval with a working set larger than the cache | none | 3.84 GB/s, 45.1 cycles | R8 |
-| partition setup at SS, hold at FF, 5% OCV | no negative slack | +9.9 ps, +13.0 ps (sign-off) | R8 |
-| top setup and hold, sign-off with the partitions' views | no negative slack | setup -78.2 ps on 155 host request inputs (func, SS); hold -0.2 ps on 6 `scan_en` endpoints (shift, FF) | R8 |
-| flat timing across the block, every mode and corner | no negative slack | setup -94.3 ps on 2,002 host request endpoints (func, SS); hold -15.7 ps (func, FF, 8), -37.8 ps (shift, SS, 46), -26.9 ps (shift, FF, 80) | R8 flat timing |
-| clk_dfi insertion delay | at most 600 ps | 524 to 591 ps (SS) | R8 flat timing |
-| divided clocks' insertion delay | at most 715 ps | 528 to 602 ps (clk_par), 581 to 588 ps (clk_reg) | R8 flat timing |
-| skew within each domain, block-wide | at most 100 ps | 63.6 (clk_dfi), 77.0 (clk_par), 6.7 ps (clk_reg) at SS | R8 flat timing |
-| skew at every clk_dfi to clk_par register pair | at most 100 ps | 75.0 ps worst of 10,222 pairs (SS) | R8 flat timing |
-| partition utilization; plain channels | 52%; at most 12 um | 52% at the floorplan, 62.2% routed; 10.80 um | R8 |
-| SLVT share of instances | at most 28% | 6.3% partition, 7.0% top, 6.5% block | R8 |
-| static IR drop per rail | 0.6% partition, 2.4% top | 0.62% partition (VDD); 9.6% (VDD) and 25% (VSS) top, with the specification's 33 bumps per rail | R8 |
-| DRC and LVS | clean | partition clean; top LVS clean, top DRC not reported when the run was cut at landing | R8 |
-| coverage, mutants | 90% lines and branches; sign-off's bars | block bench: 94.5% lines, 98.1% branches, 96.7% of mutants killed (sign-off's checks on the RTL of commit 4d33336); partition: 91.5%, 97.9%, 100% | R8, CI |
+| line-pair rate of the slowest partition | at least 32 GB/s | 32.00 GB/s (RTL and routed netlists) | R9 sign-off bench, R9 gate-level bench |
+| clean read latency, last DFI beat to last host beat | at most 8 cycles | 5 cycles, also on the routed netlist of the block with its partitions | R9 |
+| corrected-pair interval times decoders | at most 16 | 16.0 x 1 | R9 |
+| decoders per partition | 1 to 4 | 1; 3 and 4 fall short of the rate (pending) | RTL freeze, R1 |
+| partition setup at SS, hold at FF, 5% OCV | no negative slack | +35.3 ps, +7.1 ps (sign-off, `SIGNOFF PASS`) | R9 |
+| top setup and hold, sign-off with the partitions' views | no negative slack | not reported at the landing; the flow on the extracted wires reads setup +11.2 ps and hold met in every scene | R9 |
+| flat timing across the block, every mode and corner | no negative slack | setup -12.1 ps on rst_par_n's bound to partition 0's synchronizers (func and shift, SS); hold -1.2 ps (func, SS, 4), -4.1 ps (func, FF, 7), -3.7 ps (shift, SS, 22), -5.7 ps (shift, FF, 353), on clk_dfi to clk_par paths inside the partitions | R9 flat timing |
+| clk_dfi insertion delay | at most 600 ps | 543 to 579 ps (SS) | R9 flat timing |
+| divided clocks' insertion delay | at most 715 ps | 553 to 581 ps (clk_par), 573 to 581 ps (clk_reg) | R9 flat timing |
+| skew within each domain, block-wide | at most 100 ps | 46.2 (clk_dfi), 30.2 (clk_par), 8.8 ps (clk_reg) at SS | R9 flat timing |
+| skew at every clk_dfi to clk_par register pair | at most 100 ps | 30.0 ps worst of 10,222 pairs (SS), 35.9 ps (FF) | R9 flat timing |
+| partition and block outline | 13,900 and 177,200 um2 | 13,882.7 and 177,115.6 um2 | R9 |
+| partition utilization; plain channels | 52%; at most 12 um | 52% at the floorplan, 60.2% routed; 10.80 um | R9 |
+| SLVT share of instances | at most 28% | 7.8% partition, 7.5% top, 7.7% block | R9 |
+| static IR drop per rail | 0.6% partition, 2.4% top | 0.29% (VDD) and 0.32% (VSS) partition (sign-off); top not reported at the landing, 1.33% (VDD) and 1.38% (VSS) by the layout tool's own analysis of the new grid on R8's placement | R9 |
+| DRC and LVS | clean | partition clean; top LVS clean and no router violation, top DRC not reported at the landing | R9 |
+| coverage, mutants | 90% lines and branches; sign-off's bars | block bench: 94.5% lines, 98.1% branches, 96.7% of mutants killed (sign-off's checks on the RTL of commit 4d33336); partition: 91.5%, 97.9%, 100% | R9, CI |
 
 ## Closed and open
 
@@ -62,39 +66,56 @@ Closed:
   the whole RTL at full size and the self-checking block bench: all twelve
   runs pass on the RTL and on the routed netlists, coverage and mutants pass
   their bars, and CI runs them.
-- Both levels through scan, clock trees, routing, GDS and the partition's
-  views per corner; scan shift through all 72 chains and the four-state
-  reset run pass.
-- The clock trees meet the insertion caps and the skew limits in flat
-  timing, with the top's trunks and the divider offset (DR-9) of the plan.
+- Both levels through scan, clock trees, routing and GDS; scan shift
+  through all 72 chains and the four-state reset run pass.
+- The port budgets between the levels (CR-2): the partition's DFI and
+  host budgets are derived from the block's, and the 2,002 setup misses of
+  R8 behind the host inputs are gone in flat timing. The top's own
+  registers sit within 12 ps of the partitions' at SS.
+- The clock trees: the ECO stage trims the top's trunk and core pads on
+  the extracted wires, and every insertion cap, skew and ratio-pair limit
+  is met in flat timing.
+- The partition's scan shift constraints (CR-4) and its sign-off, which
+  passes whole.
+- The supply grids (CR-3): the partition's M5 pairs every 5.4 um, and the
+  top's M8/M9 mesh designed with the bump array, every site over straps of
+  its own rail, with the bump script failing on a site without them.
+- Hold buffers (CR-5): 4,896 in the partition (10,533 in R8) and 8,359 in
+  the top (46,554), from the hold margins, the minimum budgets, the shift
+  budgets of the DFI and host outputs and an ECO stage that pads each
+  routed hold miss at its pin.
 - The project's own checks: flat timing, insertion and skew, ratio pairs,
   routed-database figures (SLVT share, utilization, channels), the bench on
   routed netlists, each seen to fail once on a bad input.
 
-Open, each with its reason (the starting point for closure):
+Open, each with its reason:
 
-- The partitions' host request inputs (address, tag, kind,
-  `host_rsp_ready`) miss setup at the top: the top's 450 ps budget counts
-  from the top registers' late arrival and the partition captures at its
-  pin's early arrival, so the 5% derates on both halves of the tree take
-  about 45 ps beyond the 25 ps between the two levels' budgets. The
-  partition's budget for these inputs must cover them.
-- Hold in flat timing on a few dozen shift-mode and clk_par endpoints,
-  which the top's flow, timed with the partitions' views, does not see.
-- The partition's static IR drop is 0.02 points over its 0.6% share after
-  three grids (run R8).
-- The top's static IR drop is far over its 2.4%: 9.6% on VDD with the
-  specification's 66 bump sites as point sources, and 25% on VSS, whose
-  cause is not found yet.
-- At the top, 24 pins behind long-wire repair buffers exceed the 320 ps
-  slew limit, and the `clk_dfi` port drives the clock multiplexer with no
-  port buffer.
+- The top's whole sign-off run on its final database had not finished at
+  the landing (see Status), so its slack, electrical, IR drop, DRC and
+  clock checks are not reported. An earlier whole run on the route stage's
+  database was killed by the out-of-memory handler after nine checks,
+  while a CI rehearsal ran beside it.
+- Flat timing still misses hold by 1.2 to 5.7 ps on a few hundred clk_dfi
+  to clk_par paths inside the partitions (most in scan shift at FF) and
+  setup by 12.1 ps on rst_par_n's bound to partition 0's synchronizers.
+- Slew on 31 pins at the top, on wires that cross the SRAM columns, where
+  M6 is the only horizontal layer and the router detours them.
+- `make` would rebuild the partition from its clock tree stage, since its
+  shift constraints changed after run R9's database was built (same
+  timing, a clock of their own in place of a pin latency), and the top's
+  ECO stage of run R9 ran outside make for that reason.
+- The views' Liberty check fails on both levels: the block's model leaves
+  out the clk_par-launched paths to `host<n>_wack_valid` at FF and typical
+  (up to 27.9 ps optimistic), and 2 of the partition's 89 sampled arcs are
+  outside the tolerance at SS. The LEF, SPEF and netlist checks pass.
+- `DECODERS` = 3 and 4 cannot sustain the correction rate, since the
+  3-bit slot number caps the queue at 8 slots (run R1).
 - Two mutants survive that no legal stimulus at the block's ports can show
   (the specification, section Verification).
-- The top holds 117,981 cells routed against a plan of 16,000 to 28,000 of
-  its own: port buffers, buffers on the long wires to the partitions and
-  hold buffers. The synthesized netlist (29,207 cells) is within the size
-  check.
+- The top holds 79,304 cells routed against a plan of 16,000 to 28,000 of
+  its own: port buffers, 22,000 buffers on the long wires over the SRAM
+  columns and 8,400 hold buffers. The synthesized netlist (29,207 cells) is
+  within the size check.
 
 ## Using the repository
 
@@ -106,9 +127,10 @@ results kept apart.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of continuous integration: reference-model self-test, unit benches, four-state run, block bench with coverage and mutants, design rules, the partition through global placement with its equivalence proof and floorplan check, scan shift of both levels, the bench on the partition's routed netlist, and the early sign-off of both levels |
+| `make ci` | the test command of continuous integration, in two lanes side by side: reference-model self-test, unit benches, four-state run, block bench with coverage and mutants, design rules; and the partition through global placement with its equivalence proof and floorplan check, its scan shift, and the early sign-off of both levels |
 | `make place-subchannel`, `make place-sorachi_ecc` | the flow of one level through detailed placement |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the checked hand-off views |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode), each checked against the routed database |
 | `make flat-timing`, `make check-final-LEVEL`, `make gate-sim-LEVEL`, `make scan-shift-LEVEL` | the project's own checks on the routed databases, one at a time |
 | `make model` | the two Murphi models of the cache's ordering rules (several minutes, outside CI) |
 
