@@ -183,9 +183,22 @@ passed, in its first 37 minutes:
    PASS  grid         7 of 7 items passed, 2134 s
 
 with lock, size, design, structure, equiv, bench, coverage and gatesim
-before them. Slack, electrical, ir, drc, clocks, routing, sdc,
-constrained, exceptions, parasitics, corners, power, macros and levels had
-not reported when it was stopped at the landing.
+before them, and then:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 2832 s
+   FAIL  electrical   6 of 13 items passed, 2834 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_addr[0]
+           fail slew/func/SS: 22 pins over; worst _060173_/C2 0.4508 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 2836 s
+           fail setup/func/SS: -0.013557 ns (at least 0), rst_par_n to u_subchannel0/rst_par_n; 1 of 24242 endpoints miss
+   PASS  corners      11 of 11 items passed, 2836 s
+
+Hold is met in every mode and corner, and the host request inputs, 155
+setup misses in R8, are met. Ir, drc, clocks, routing, sdc, constrained,
+exceptions, power, macros and levels had not reported when the run was
+stopped at the landing.
 
 Flat timing
 -----------

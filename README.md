@@ -28,10 +28,11 @@ specification, section RTL freeze). Run R9 closed most of run R8's misses
 database). The block is **not signed off**: the top's
 whole run on its final database (commit 2eefffd) had passed 14 checks
 (lock, size, design, structure, equiv, bench, coverage, gatesim,
-crossings, rtl, mutants, lvs, placement, grid) and failed none when it was
-stopped at the landing, with slack, electrical, ir, drc, clocks, routing,
-sdc, constrained, exceptions, parasitics, corners, power, macros and levels
-still to report. Run R9's partition database comes from commit f0de9af, the top's from the
+crossings, rtl, mutants, lvs, placement, grid, parasitics, corners) and
+failed slack (one reset path, 13.6 ps) and electrical (slew on 22 pins
+over the SRAM columns, one port without a buffer) when it was stopped at
+the landing, with ir, drc, clocks, routing, sdc, constrained, exceptions,
+power, macros and levels still to report. Run R9's partition database comes from commit f0de9af, the top's from the
 route stage of commit 160ebd2 and the ECO stage of commit 2eefffd. The
 misses stand in [signoff/pending](signoff/pending) with
 their figures; [runs/runs.rst](runs/runs.rst) gives each run's commit.
@@ -43,7 +44,7 @@ their figures; [runs/runs.rst](runs/runs.rst) gives each run's commit.
 | corrected-pair interval times decoders | at most 16 | 16.0 x 1 | R9 |
 | decoders per partition | 1 to 4 | 1; 3 and 4 fall short of the rate (pending) | RTL freeze, R1 |
 | partition setup at SS, hold at FF, 5% OCV | no negative slack | +35.3 ps, +7.1 ps (sign-off, `SIGNOFF PASS`) | R9 |
-| top setup and hold, sign-off with the partitions' views | no negative slack | not reported at the landing; the flow on the extracted wires reads setup +11.2 ps and hold met in every scene | R9 |
+| top setup and hold, sign-off with the partitions' views | no negative slack | setup -13.6 ps on one endpoint, rst_par_n's bound to partition 0 (func, SS); hold met in every mode and corner; the host request inputs (-78.2 ps on 155 in R8) met | R9 sign-off |
 | flat timing across the block, every mode and corner | no negative slack | setup -12.1 ps on rst_par_n's bound to partition 0's synchronizers (func and shift, SS); hold -1.2 ps (func, SS, 4), -4.1 ps (func, FF, 7), -3.7 ps (shift, SS, 22), -5.7 ps (shift, FF, 353), on clk_dfi to clk_par paths inside the partitions | R9 flat timing |
 | clk_dfi insertion delay | at most 600 ps | 543 to 579 ps (SS) | R9 flat timing |
 | divided clocks' insertion delay | at most 715 ps | 553 to 581 ps (clk_par), 573 to 581 ps (clk_reg) | R9 flat timing |
@@ -98,8 +99,12 @@ Open, each with its reason:
 - Flat timing still misses hold by 1.2 to 5.7 ps on a few hundred clk_dfi
   to clk_par paths inside the partitions (most in scan shift at FF) and
   setup by 12.1 ps on rst_par_n's bound to partition 0's synchronizers.
-- Slew on 31 pins at the top, on wires that cross the SRAM columns, where
-  M6 is the only horizontal layer and the router detours them.
+- Slew on 22 pins at SS at the top (sign-off), on wires that cross the
+  SRAM columns, where M6 is the only horizontal layer and the router
+  detours them.
+- At the top, `reg_addr[0]` meets logic with no port buffer (sign-off),
+  and rst_par_n's 600 ps bound to partition 0 misses by 13.6 ps through a
+  chain of small repair buffers.
 - `make` would rebuild the partition from its clock tree stage, since its
   shift constraints changed after run R9's database was built (same
   timing, a clock of their own in place of a pin latency), and the top's
