@@ -106,10 +106,24 @@ set_output_delay {*}$dfi_clock -min 0 [get_ports scan_out*]
 # All three are asynchronous and only clear the first two flops of their
 # synchronizers, here and in the partitions. The bound below replaces their
 # recovery check, and the input delays only keep the ports from counting as
-# unconstrained. They count from the clock's own edge, because a reference
-# pin on the tree would add its latency to the bound.
-set_input_delay -clock clk_dfi 0 [get_ports rst_dfi_n]
-set_input_delay -clock clk_par 0 [get_ports rst_par_n]
-set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
+# unconstrained. They count from clk_dfi's own edge: a reference pin on the
+# tree would add its latency to the bound, and so does a divided clock, whose
+# source latency (the divider, 156 ps at SS) sign-off's timer adds to an
+# input's launch despite -ignore_clock_latency (run R9: rst_par_n then missed
+# by 13.6 ps on 580 ps of wire, which the flow's timer put at 142 ps slack).
+set_input_delay -clock clk_dfi 0 [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
 set_max_delay -ignore_clock_latency 600 -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
+
+# The partitions' timing views give their reset pins a setup time of about
+# -120 ps at SS, their own tree's latency, which the bound above then takes
+# as credit, while flat timing holds the whole path from the port to the
+# synchronizers inside to the 600 ps (run R9: -12.1 ps, 580 ps to the pin
+# and 64 ps inside). The layout stages therefore hold the partitions' reset
+# pins to 430 ps, so that the wire and the partition's own part fit the
+# bound with about 15 ps to spare. Sign-off and flat timing read the bound
+# alone.
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne "views"} {
+    set_max_delay -ignore_clock_latency 430 -from [get_ports {rst_dfi_n rst_par_n}] \
+        -to [get_pins -quiet {u_subchannel*/rst_dfi_n u_subchannel*/rst_par_n}]
+}

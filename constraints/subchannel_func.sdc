@@ -16,12 +16,15 @@ set_clock_uncertainty -hold 10 [get_clocks clk_par]
 # clk_dfi, and its tree here is built that much shorter, so that both clocks
 # meet at the registers of the check-symbol port. The offset follows the
 # corner, which sign-off names in SIGNOFF_ROLE and the flow in corner_role.
-# The values make the two clocks' mean register arrivals here, with the
-# neighbours' drivers below, differ as much as they do in flat timing (run R8):
-# 3 ps apart at SS and clk_par 18 ps late at FF. The divider's cells and the
-# top's trunks scale differently from the partition's trees between the
+# The values are the offsets between the two clock pins in flat timing of
+# run R9 (131 ps at SS, 83 ps at FF; typical taken between), where the top
+# lines up the partitions' registers of both clocks. The values of R8's fit
+# (109 and 78 ps) put the clk_par pin 22 ps (SS) and 5 ps (FF) earlier than
+# the top delivers it, so that flat timing found hold misses on clk_dfi to
+# clk_par paths that the partition alone had met. The divider's cells and
+# the top's trunks scale differently from the partition's trees between the
 # corners, and the fast value of 57 ps once hid 16 ps of hold at FF.
-set divider_delays {slow 109 typical 92 fast 78}
+set divider_delays {slow 131 typical 107 fast 83}
 set divider_corner slow
 foreach name {::corner_role ::SIGNOFF_ROLE} {
     if {[info exists $name]} {

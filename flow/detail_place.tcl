@@ -17,7 +17,33 @@ set_routing_layers -signal [dict get $signal_layers $design] -clock [dict get $c
 estimate_parasitics -placement
 
 # Buffer every port, so that the neighbours see one known cell at each pin
-# and the lanes are buffered at both edges
+# and the lanes are buffered at both edges.
+# Placement's own repair leaves buffers behind some inputs, which
+# buffer_ports then takes for port buffers and setup repair may later take
+# out: the top's reg_addr[0] met seven gates with no buffer between
+# (sign-off, run R9). Such a buffer, the only load of a signal input, goes
+# first, so that every input gets a port buffer of its own.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set strays {}
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in $clock_ports} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        lappend strays [[[lindex $loads 0] getInst] getName]
+    }
+}
+puts "place: [llength $strays] placement buffers taken off inputs"
+if {[llength $strays] > 0} {
+    remove_buffers {*}$strays
+}
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Repair slew, load and fan-out, then setup

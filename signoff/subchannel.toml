@@ -35,8 +35,8 @@ from = ["rst_dfi_n", "rst_par_n"]
 modes = ["shift"]
 reason = "the same reset inputs in scan shift, where scan_clk clocks each domain's synchronizer"
 
-# scan_clk as it reaches the clk_par pin in scan shift, one divider delay
-# after the clk_dfi pin
+# scan_clk as it reaches the clk_par pin in scan shift, as late against
+# the clk_dfi pin as the top delivers it (partition constraints, mode shift)
 [[timing.clock]]
 name = "scan_clk_par"
 modes = ["shift"]
