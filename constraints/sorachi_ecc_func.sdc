@@ -115,15 +115,15 @@ set_input_delay -clock clk_dfi 0 [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
 set_max_delay -ignore_clock_latency 600 -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
 
-# The partitions' timing views give their reset pins a setup time of about
-# -120 ps at SS, their own tree's latency, which the bound above then takes
-# as credit, while flat timing holds the whole path from the port to the
-# synchronizers inside to the 600 ps (run R9: -12.1 ps, 580 ps to the pin
-# and 64 ps inside). The layout stages therefore hold the partitions' reset
-# pins to 430 ps, so that the wire and the partition's own part fit the
-# bound with about 15 ps to spare. Sign-off and flat timing read the bound
-# alone.
+# Flat timing holds the whole path from the port to the synchronizers inside
+# the partitions to the 600 ps, of which the partition takes 100 ps from its
+# pin (run R9: -12.1 ps, 580 ps to partition 0's pin and 64 ps inside). At
+# the top, the bound above ends at the synchronizer behind the pin, which
+# the partition's timing view gives a setup time of about -120 ps, the
+# latency of its own tree, so it holds the wire to the pin to about 720 ps.
+# The layout stages therefore hold the wire to the partitions' reset pins to
+# the other 500 ps. Sign-off and flat timing read the bound alone.
 if {[info exists ::env(STAGE)] && $::env(STAGE) ne "views"} {
-    set_max_delay -ignore_clock_latency 430 -from [get_ports {rst_dfi_n rst_par_n}] \
+    set_max_delay -ignore_clock_latency 500 -from [get_ports {rst_dfi_n rst_par_n}] \
         -to [get_pins -quiet {u_subchannel*/rst_dfi_n u_subchannel*/rst_par_n}]
 }

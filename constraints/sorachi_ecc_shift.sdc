@@ -92,6 +92,6 @@ set_false_path -hold -from [get_ports {rst_dfi_n rst_par_n rst_reg_n}]
 # The layout stages hold the partitions' reset pins tighter, for the reason
 # that the functional constraints give.
 if {[info exists ::env(STAGE)] && $::env(STAGE) ne "views"} {
-    set_max_delay -ignore_clock_latency 430 -from [get_ports {rst_dfi_n rst_par_n}] \
+    set_max_delay -ignore_clock_latency 500 -from [get_ports {rst_dfi_n rst_par_n}] \
         -to [get_pins -quiet {u_subchannel*/rst_dfi_n u_subchannel*/rst_par_n}]
 }

@@ -1000,8 +1000,18 @@ budget of 30 ps, which a bare feedthrough meets, and its hold is timed once
 at the capturing register in flat timing. The configuration and status
 wires run up to about 500 um in the north channel. ``cfg_*`` gets 500 ps in the top and 300 ps in the partition.
 ``stat_*`` runs from a register in the partition to the register block's
-``clk_dfi`` copy, with 200 ps in the partition and 550 ps in the top. The
-reset inputs go only to synchronizers and are not timed.
+``clk_dfi`` copy, with 200 ps in the partition and 550 ps in the top.
+
+The reset inputs go only to synchronizers, and a bound of 600 ps from the
+block's port to the first synchronizer stage stands in for their recovery
+check. The partition takes 100 ps of it from its pin (64 ps used in run
+R9), and the top's wire to the pin the other 500 ps. Sign-off's check at the
+top ends at the synchronizer behind the pin, which the partition's timing
+view gives a setup time of about -120 ps (the latency of its own tree), so
+only the layout stages hold the wire to the pin to its 500 ps, and flat
+timing checks the whole path. The bound counts from ``clk_dfi``'s edge,
+since sign-off's timer adds a divided clock's source latency to an input's
+launch.
 
 Clock tree plan
 ===============
@@ -1057,6 +1067,15 @@ takes out the pads that exceed the tolerance, in run R9 both pads of the
 ``clk_dfi`` trunk and one pad each of the ``clk_par`` and ``clk_reg`` core
 trees. The table gives the result. The worst ratio-path pair differs by
 30 ps at SS and 36 ps at FF.
+
+The partition is closed against the clock pins as the top delivers them.
+Its constraints give the ``clk_par`` pin the offset behind the ``clk_dfi``
+pin that flat timing of run R9 found: 131 ps at SS and 83 ps at FF in mode
+``func``, where the divider sets it, and 84 ps at SS and 115 ps at FF in
+mode ``shift``, where a chain of buffers stands in for the divider and
+scales differently. With the divider's own delay there (109 and 78 ps),
+hold repair in the partition met paths from ``clk_dfi`` to ``clk_par``
+that missed by up to 5.7 ps in flat timing.
 
 Skew is held to 100 ps within each domain across all partitions and the top,
 and between ``clk_dfi`` and ``clk_par`` at every ratio-path register pair. The
