@@ -58,24 +58,27 @@ proc repair_hold_pins {margin} {
         set_mode $scene
         foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max $margin] {
-            set name [get_full_name [get_property $end endpoint]]
-            if {[string first / $name] < 0} {
-                continue
-            }
-            dict set pins $name [get_property $end slack]
+            dict set pins [get_full_name [get_property $end endpoint]] [get_property $end slack]
         }
     }
     set_mode [lindex [lmap scene [sta::scenes] { $scene name }] 0]
     set padded 0
     set skipped 0
     dict for {name slack} $pins {
-        set pin [get_pins $name]
+        set port [expr {[string first / $name] < 0}]
+        set pin [expr {$port ? [get_ports $name] : [get_pins $name]}]
         set setup [get_property $pin slack_max]
         if {![string is double -strict $setup] || $setup < $::hold_pad_setup} {
             incr skipped
             continue
         }
-        insert_buffer -buffer_cell $::hold_pad_cell -load_pins $pin -buffer_name hold_pad
+
+        # An output port is padded between its own buffer and the pin
+        if {$port} {
+            insert_buffer -buffer_cell $::hold_pad_cell -net [get_nets -of_objects $pin] -buffer_name hold_pad
+        } else {
+            insert_buffer -buffer_cell $::hold_pad_cell -load_pins $pin -buffer_name hold_pad
+        }
         incr padded
     }
     puts "eco: [dict size $pins] hold misses, $padded padded at their pins, $skipped left for lack of setup slack"
