@@ -164,8 +164,9 @@ set_output_delay {*}$dfi_clock -min 0 [get_ports scan_out*]
 # synchronizers. The bound below replaces their recovery check, and the input
 # delays only keep the ports from counting as unconstrained. The partition
 # takes 100 ps of the block's 600 ps from the port, and the top's wire to the
-# pin the other 500 ps.
-set_input_delay {*}$dfi_clock 0 [get_ports rst_dfi_n]
-set_input_delay {*}$par_clock 0 [get_ports rst_par_n]
+# pin the other 500 ps. The delays count from clk_dfi's own edge: with a
+# reference pin the bound would start at that register's clock arrival,
+# about 330 ps at SS, and clk_par's edge carries the divider's offset.
+set_input_delay -clock clk_dfi 0 [get_ports {rst_dfi_n rst_par_n}]
 set_max_delay -ignore_clock_latency 100 -from [get_ports {rst_dfi_n rst_par_n}]
 set_false_path -hold -from [get_ports {rst_dfi_n rst_par_n}]

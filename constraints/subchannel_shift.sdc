@@ -63,7 +63,8 @@ set_output_delay {*}$scan_clock -min 0 $functional_outputs
 set_output_delay {*}$scan_clock -min 30 [get_ports -filter "direction == output" {ftq* ftr*}]
 
 # Resets
-# Asynchronous, as in the functional mode.
-set_input_delay {*}$scan_clock 0 [get_ports {rst_dfi_n rst_par_n}]
+# Asynchronous, and timed from the clock's own edge, as in the functional
+# mode
+set_input_delay -clock scan_clk 0 [get_ports {rst_dfi_n rst_par_n}]
 set_max_delay -ignore_clock_latency 100 -from [get_ports {rst_dfi_n rst_par_n}]
 set_false_path -hold -from [get_ports {rst_dfi_n rst_par_n}]
