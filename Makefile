@@ -183,21 +183,27 @@ flat-timing: $(FLAT_DIR)/func_slow.done $(FLAT_DIR)/shift_slow.done .WAIT \
 bumps: $(BUILD)/$(BLOCK)/eco.done flow/bumps.py
 	$(PYTHON_EXE) flow/bumps.py --def $(BUILD)/$(BLOCK)/final.def --out signoff/$(BLOCK).bumps.toml > /dev/null
 
-# Sign-off of both levels, built to GDS, the partition first, then the
+# Sign-off of both levels, the partition's beside the top's flow, the top's
+# after it, since two whole runs together can exhaust the memory; then the
 # project's own scripts and the checked hand-off views
 OWN_CHECKS := scan-shift-$(PARTITION) scan-shift-$(BLOCK) four-state gate-sim-$(PARTITION) gate-sim-$(BLOCK) \
 	check-final-$(PARTITION) check-final-$(BLOCK) flat-timing views
-signoff: $(BUILD)/$(PARTITION)/gds.done $(BUILD)/$(BLOCK)/gds.done
-	signoff run signoff/$(PARTITION).toml
-	signoff run signoff/$(BLOCK).toml
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+signoff-$(PARTITION): $(BUILD)/$(PARTITION)/gds.done
+	signoff run signoff/$(PARTITION).toml -j 4
+signoff-$(BLOCK): $(BUILD)/$(BLOCK)/gds.done
+	signoff run signoff/$(BLOCK).toml -j 8
+signoff:
+	$(MAKE) --no-print-directory -k -j 2 signoff-$(PARTITION) $(BUILD)/$(BLOCK)/gds.done; status=$$?; \
+	{ test -f $(BUILD)/$(BLOCK)/gds.done && signoff run signoff/$(BLOCK).toml -j 8; } || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
 
-.PHONY: FORCE ci-flow views $(foreach level,$(LEVELS),views-$(level) view-check-$(level)) equivalence-$(PARTITION) pictures signoff bumps flat-timing \
+.PHONY: FORCE ci-flow views signoff-$(PARTITION) signoff-$(BLOCK) $(foreach level,$(LEVELS),views-$(level) view-check-$(level)) equivalence-$(PARTITION) pictures signoff bumps flat-timing \
 	check-final-$(PARTITION) check-final-$(BLOCK) $(foreach level,$(LEVELS),check-$(level)) \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
 .DELETE_ON_ERROR:
