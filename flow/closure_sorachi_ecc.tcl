@@ -3,6 +3,14 @@
 # Modes and corners from the clock tree on
 set timing_scenes {func slow func fast shift slow shift fast}
 
+# Setup repair at placement
+# With any endpoint failing, placement's setup repair resizes the whole
+# design for slack and area: for 14 reset paths it shrank 20,694 cells and
+# took out 3,745 of the buffers that repair_design had just placed, and the
+# route stage then needed 26,714 long-wire buffers and overflowed (first top
+# run of R10). Only the failing paths' cells grow or get buffers.
+set place_setup_options {-skip_size_down -skip_buffer_removal}
+
 # Clock trunks and delay pads
 set trunk_root_cell BUFx16f_ASAP7_75t_SL
 set trunk_buffer_cells BUFx12f_ASAP7_75t_SL

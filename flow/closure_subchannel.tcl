@@ -6,6 +6,9 @@
 # corner reads the constraints with its own divider delay.
 set timing_scenes {func slow func fast shift slow shift fast}
 
+# Setup repair at placement, with every move
+set place_setup_options {}
+
 # Hold
 # Repair after the tree and on the global routes keeps a small margin, and
 # the ECO stage repairs what the extracted wires leave. Hold inside a

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/timing.tcl
 set design $::env(DESIGN)
+source [file dirname [info script]]/closure_$design.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $layout_threads
 
@@ -48,7 +49,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Repair slew, load and fan-out, then setup
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 {*}$place_setup_options
 
 # Legalize
 detailed_placement

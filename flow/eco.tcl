@@ -26,17 +26,41 @@ proc extract_wires {spef} {
     read_spef $spef
 }
 
+# Endpoints under the hold margin in any scene, with their worst slack
+proc hold_shortfalls {margin} {
+    set ends {}
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set_mode $scene
+        foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            set slack [get_property $end slack]
+            if {$slack >= $margin} {
+                continue
+            }
+            set name [get_full_name [get_property $end endpoint]]
+            if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+                dict set ends $name $slack
+            }
+        }
+    }
+    set_mode [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+    return $ends
+}
+
 # Count the violations of each class in all scenes
+# Hold counts the endpoints under the routed hold margin, not only those
+# that miss: the partition's flow read 0.0 ps where sign-off found -1.3 ps
+# on three host inputs at FF (first sign-off of run R10).
 proc violations {} {
     return [dict create \
         slew [sta::max_slew_violation_count] \
         cap [sta::max_capacitance_violation_count] \
         setup [sta::endpoint_violation_count max] \
-        hold [sta::endpoint_violation_count min]]
+        hold [dict size [hold_shortfalls $::routed_hold_margin]]]
 }
 
 proc report_violations {when counts} {
-    puts [format "eco: %s: slew %d cap %d setup %d (worst %.1f ps) hold %d (worst %.1f ps)" $when \
+    puts [format "eco: %s: slew %d cap %d setup %d (worst %.1f ps) hold under margin %d (worst %.1f ps)" $when \
         [dict get $counts slew] [dict get $counts cap] \
         [dict get $counts setup] [sta::worst_slack -max] \
         [dict get $counts hold] [sta::worst_slack -min]]
@@ -53,15 +77,7 @@ proc total {counts} {
 set hold_pad_cell BUFx2_ASAP7_75t_R
 set hold_pad_setup 40
 proc repair_hold_pins {margin} {
-    set pins {}
-    foreach scene [lmap scene [sta::scenes] { $scene name }] {
-        set_mode $scene
-        foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $margin] {
-            dict set pins [get_full_name [get_property $end endpoint]] [get_property $end slack]
-        }
-    }
-    set_mode [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+    set pins [hold_shortfalls $margin]
     set padded 0
     set skipped 0
     dict for {name slack} $pins {
