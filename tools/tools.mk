@@ -20,9 +20,11 @@ endef
 # Under --no-guess a constraint that matches nothing, an unconstrained
 # endpoint or an unconnected supply ends the stage with an error, and the
 # checks that tools/checks.tcl names for the stage decide its exit code.
+# A level's tool settings, where it has any, are in tools/hooks_LEVEL.tcl.
 define layout
 	mkdir -p $(dir $(4))
-	DESIGN=$(1) STAGE=$(2) STAGE_CHECKS=$(abspath tools/checks.tcl) BUILD_DIR=$(abspath $(BUILD)/$(1)) $(5) \
+	DESIGN=$(1) STAGE=$(2) STAGE_CHECKS=$(abspath tools/checks.tcl) STAGE_HOOKS=$(abspath tools/hooks_$(1).tcl) \
+		BUILD_DIR=$(abspath $(BUILD)/$(1)) $(5) \
 		laypnr --no-guess $(LAYOUT_ALLOW_$(1)) -no_init -exit $(3) > $(4) 2>&1 \
 		|| { grep -E 'ERROR|^Check|run ends' $(4) | tail -20; exit 1; }
 	grep -E '^[a-z_]+: ' $(4) | grep -v '^read ' | tail -20
