@@ -17,6 +17,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [dict get $signal_layers $design] -clock [dict get $clock_layers $design]
 set reports $build_dir/reports
 
+# Tool settings of the level, where it has any
+if {[info exists ::env(STAGE_HOOKS)] && [file exists $::env(STAGE_HOOKS)]} {
+    source $::env(STAGE_HOOKS)
+}
+
 # Global route
 # The congestion report lists every gcell edge that overflows.
 set_global_routing_layer_adjustment [dict get $signal_layers $design] $routing_adjustment
