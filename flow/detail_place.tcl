@@ -23,7 +23,10 @@ estimate_parasitics -placement
 # buffer_ports then takes for port buffers and setup repair may later take
 # out: the top's reg_addr[0] met seven gates with no buffer between
 # (sign-off, run R9). Such a buffer, the only load of a signal input, goes
-# first, so that every input gets a port buffer of its own.
+# first, so that every input gets a port buffer of its own. A buffer that
+# drives an output port stays: it is a lane's only cell, since buffer_ports
+# passes a wire between two ports by, and without it 1,780 lane ports met
+# each other directly (partition sign-off, run R10).
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -37,8 +40,21 @@ foreach term [[ord::get_db_block] getBTerms] {
         continue
     }
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        lappend strays [[[lindex $loads 0] getInst] getName]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set lane 0
+    foreach pin [$buffer getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]] > 0} {
+            set lane 1
+        }
+    }
+    if {!$lane} {
+        lappend strays [$buffer getName]
     }
 }
 puts "place: [llength $strays] placement buffers taken off inputs"
