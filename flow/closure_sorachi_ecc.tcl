@@ -32,8 +32,8 @@ set hold_buffers 25
 # 28 to 233 endpoints that missed, and 5 ps took 9,500 (run R9).
 set routed_hold_margin 0
 
-# The ECO stage leaves slew alone at the top. Its misses are wires detoured
-# over the SRAM columns, which repair on the extracted wires made worse
-# (31 to 39 pins), and the 450 buffers that it adds there left the router
-# with violations (run R9).
-set eco_repair_design 0
+# The ECO stage repairs slew on the extracted wires. On R9's wires, crowded
+# by the noise repair's buffers, that raised the misses from 31 to 39 pins
+# and left the router with violations; on R10's it took them from 9 to 2
+# with 6 buffers and a clean route.
+set eco_repair_design 1

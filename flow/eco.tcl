@@ -76,16 +76,82 @@ proc total {counts} {
 # delay buffer of its own instead, where its setup slack allows it.
 set hold_pad_cell BUFx2_ASAP7_75t_R
 set hold_pad_setup 40
+
+# Worst slack of a pin or port over all scenes, setup (max) or hold (min)
+proc pin_slack {name kind} {
+    set port [expr {[string first / $name] < 0}]
+    set worst ""
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set_mode $scene
+        set pin [expr {$port ? [get_ports $name] : [get_pins $name]}]
+        set slack [get_property $pin slack_$kind]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    set_mode [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+    return $worst
+}
+
+# Same cell on the next slower threshold, or nothing
+proc slower_master {name} {
+    foreach {from to} {_75t_SL _75t_R _75t_R _75t_L} {
+        if {[string match *$from $name]} {
+            set slower [string range $name 0 end-[string length $from]]$to
+            if {[get_lib_cells -quiet */$slower] ne ""} {
+                return $slower
+            }
+        }
+    }
+    return ""
+}
+
+# Slow the endpoint's driver by its threshold, step by step, while hold
+# gains and setup stays met. The cell keeps its footprint and pins, so
+# nothing moves and no wire changes.
+proc slow_driver {name margin} {
+    set port [expr {[string first / $name] < 0}]
+    set pin [expr {$port ? [get_ports $name] : [get_pins $name]}]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return 0
+    }
+    set driver [get_full_name [get_cells -of_objects [lindex $drivers 0]]]
+    set swapped 0
+    while {[set slower [slower_master [get_property [get_cells $driver] ref_name]]] ne ""} {
+        set before [get_property [get_cells $driver] ref_name]
+        set hold_before [pin_slack $name min]
+        replace_cell $driver $slower
+        set hold_after [pin_slack $name min]
+        set setup_after [pin_slack $name max]
+        if {$hold_after <= $hold_before || $setup_after < $::setup_margin} {
+            replace_cell $driver $before
+            break
+        }
+        set swapped 1
+        if {$hold_after >= $margin} {
+            break
+        }
+    }
+    return $swapped
+}
+
 proc repair_hold_pins {margin} {
     set pins [hold_shortfalls $margin]
     set padded 0
+    set slowed 0
     set skipped 0
     dict for {name slack} $pins {
         set port [expr {[string first / $name] < 0}]
         set pin [expr {$port ? [get_ports $name] : [get_pins $name]}]
         set setup [get_property $pin slack_max]
         if {![string is double -strict $setup] || $setup < $::hold_pad_setup} {
-            incr skipped
+            # Without room for a pad, a slower threshold of the driver
+            if {[slow_driver $name $margin]} {
+                incr slowed
+            } else {
+                incr skipped
+            }
             continue
         }
 
@@ -97,7 +163,7 @@ proc repair_hold_pins {margin} {
         }
         incr padded
     }
-    puts "eco: [dict size $pins] hold misses, $padded padded at their pins, $skipped left for lack of setup slack"
+    puts "eco: [dict size $pins] hold misses, $padded padded at their pins, $slowed drivers slowed, $skipped left for lack of setup slack"
 }
 
 # Note the master and place of every cell
