@@ -185,16 +185,18 @@ bumps: $(BUILD)/$(BLOCK)/eco.done flow/bumps.py
 
 # Sign-off of both levels, the partition's beside the top's flow, the top's
 # after it, since two whole runs together can exhaust the memory; then the
-# project's own scripts and the checked hand-off views
+# project's own scripts and the checked hand-off views. Each sign-off run
+# writes its figures to runs/signoff.csv, against which the next one is
+# compared.
 OWN_CHECKS := scan-shift-$(PARTITION) scan-shift-$(BLOCK) four-state gate-sim-$(PARTITION) gate-sim-$(BLOCK) \
 	check-final-$(PARTITION) check-final-$(BLOCK) flat-timing views
 signoff-$(PARTITION): $(BUILD)/$(PARTITION)/gds.done
-	signoff run signoff/$(PARTITION).toml -j 4
+	signoff run signoff/$(PARTITION).toml -j 4 --record
 signoff-$(BLOCK): $(BUILD)/$(BLOCK)/gds.done
-	signoff run signoff/$(BLOCK).toml -j 8
+	signoff run signoff/$(BLOCK).toml -j 8 --record
 signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-$(PARTITION) $(BUILD)/$(BLOCK)/gds.done; status=$$?; \
-	{ test -f $(BUILD)/$(BLOCK)/gds.done && signoff run signoff/$(BLOCK).toml -j 8; } || status=1; \
+	{ test -f $(BUILD)/$(BLOCK)/gds.done && signoff run signoff/$(BLOCK).toml -j 8 --record; } || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
