@@ -400,9 +400,13 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        which hold no register, no longer pay the clock offset at every
        partition. The top repairs hold from the global routes on, and only
        real misses in the ECO stage. In shift the top's DFI and host outputs
-       get the divider's delay back. The long-wire buffers cross the SRAM
-       columns, where M6 is the only free horizontal layer, and stay.
-     - counts by class before and after in run R9
+       get the divider's delay back. Most of the top's long-wire buffers
+       came from the layout tool's repair against crosstalk noise on nets
+       over and into the partitions, which no sign-off limit asks for: on
+       R10's first global route it added 28,944 buffers, against 1,827
+       without it. The top's route stage turns it off, and the class fell
+       from 22,397 (R9) to 3,302.
+     - counts by class before and after in runs R9 and R10
    * - CL-1
      - CR-4 first blamed the clock multiplexers. The flat shift arrivals
        span 523 to 611 ps at SS, which rules out a gap of 105 ps between the

@@ -136,21 +136,22 @@ pin to every register of both levels. In scan shift ``scan_clk`` drives all
 three trees instead. A clock buffer sits at the ``clk_dfi`` pin, ahead of
 the clock multiplexer in ``clock_gen``.
 
-.. table:: Insertion delay to the registers (ps, nominal, flat timing of run R9)
+.. table:: Insertion delay to the registers (ps, nominal, flat timing of run R10)
 
    ==================  ===========  ===========  ===========  ============
    mode, corner        ``clk_dfi``  ``clk_par``  ``clk_reg``  ``scan_clk``
    ==================  ===========  ===========  ===========  ============
-   func, SS            574 to 610   559 to 612   605 to 613
-   func, FF            340 to 376   350 to 378   350 to 358
-   shift, SS                                                  551 to 605
-   shift, FF                                                  328 to 364
+   func, SS            580 to 628   540 to 583   572 to 584
+   func, FF            348 to 370   326 to 366   328 to 341
+   shift, SS                                                  538 to 615
+   shift, FF                                                  309 to 360
    cap at SS           600          715          715
    ==================  ===========  ===========  ===========  ============
 
-The release run's figures replace these. The caps are those of the
-specification, section Clock tree plan, which plans 550 ps at every register
-at SS.
+The caps are those of the specification, section Clock tree plan, which
+plans 550 ps at every register at SS. In run R10 the latest ``clk_dfi``
+registers are 28 ps over the cap at SS (the Sorachi-ECC README, section
+Closed and open).
 
 No clock or phase port leaves the block. The scheduler port runs on
 ``clk_par`` and the register port on ``clk_reg``, and your scheduler and
@@ -177,7 +178,7 @@ registers on average. For an output, the block's data is at the pin one
 budget before the next such edge. Your launching and capturing registers
 should therefore see the same edge at the same time as the block's registers,
 about 550 ps after it reaches the block's ``clk_dfi`` pin at SS by the plan
-(574 to 610 ps in run R9). Any amount by which your clock arrives later at a
+(580 to 628 ps in run R10). Any amount by which your clock arrives later at a
 launching register, or earlier at a capturing one, comes out of your budget.
 The minimum budget of 0 means that the block's outputs do not change before
 that reference edge and that your inputs must not change before it either.

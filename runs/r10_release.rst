@@ -1,0 +1,248 @@
+R10: closure of run R9's last misses, and the release run
+=========================================================
+
+Run R10 rebuilt both levels from an empty build folder with the fixes for
+the misses that run R9 left (the design review, section Found in closure):
+
+- The top's reset inputs count from ``clk_dfi``. Sign-off adds a divided
+  clock's source latency (the divider, 156 ps at SS) to an input's launch
+  despite ``-ignore_clock_latency``, so ``rst_par_n`` missed its 600 ps
+  bound by 13.6 ps in R9 where the flow read 142 ps of slack.
+- The 600 ps from a reset port to the synchronizers is split between the
+  levels: 100 ps inside the partition from its pin and 500 ps for the top's
+  wire to the pin, which the top's layout stages hold at the pin (the
+  specification, section Timing budgets across the partition boundary).
+- The partition's ``clk_par`` pin offsets are the ones that flat timing of
+  R9 measured (func 131 and 83 ps, shift 84 and 115 ps, at SS and FF), so
+  that hold repair inside the partition sees the pins as the top delivers
+  them.
+- Placement takes its own stray buffers off the inputs before the port
+  buffers go in, so that every input gets a port buffer of its own (R9:
+  ``reg_addr[0]``).
+- The ECO stage pads hold shortfalls at output ports too, and the block's
+  timing views keep the divided clocks' arcs.
+
+The first builds of R10 failed in four ways, each fixed at its cause
+before the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - what failed
+     - cause
+     - fix (commit)
+   * - partition reset bound of 100 ps, first form: -254 ps in the
+       partition's flow
+     - the input delay was given against the mean register as reference
+       pin, so the bound started at that register's arrival (329 ps)
+     - the inputs count from the clock's own edge (3ec60e4)
+   * - top reset guard of 430 ps with the partition's credit assumed:
+       -169 ps in the top's flow on R9's routed database
+     - the bound ended at the synchronizer behind the pin, where the
+       partition's view gives about 120 ps of setup credit
+     - the top holds the wire to the pin itself to 500 ps (29eded6)
+   * - partition sign-off: hold -1.3 ps at FF on three host inputs, and
+       1,780 lane ports with no cell between them (electrical,
+       port_buffers)
+     - the ECO stage repaired only endpoints that missed, so the 5 ps
+       routed margin never applied (the flow read 0.0 ps); the stray-buffer
+       removal took each lane's only cell, and buffer_ports passes a wire
+       between two ports by
+     - the ECO stage pads every endpoint under the margin (be70757); a
+       buffer that drives an output port stays (9fd64d6)
+   * - top route stage: global routing overflowed after the repairs
+       (2,507 gcell edges short of tracks, 872 nets across the channel
+       between partitions 4 and 5 against 512 tracks)
+     - placement's setup repair answered 14 failing reset paths by resizing
+       the whole design (20,694 cells smaller, 3,745 buffers removed), and
+       the layout tool's noise repair, which no sign-off limit asks for,
+       added 28,944 buffers on nets over and into the partitions
+     - placement's repair only grows cells and adds buffers at the top
+       (be70757), and the top's route stage turns the noise repair off
+       (31dc020): the repair then adds 1,827 buffers and the repaired global
+       route has no edge short of tracks
+   * - top ECO stage: two host inputs 0.5 ps short of hold in scan shift
+       at FF, left unpadded
+     - their port buffers had been moved to SLVT for setup, and a pad
+       needs 40 ps of setup slack
+     - the ECO stage moves such an endpoint's driver to the next slower
+       threshold while setup stays met, and repairs slew at the top again
+       (c08587b)
+
+Every fix came from the failing paths and the logs of these runs, and was
+judged on the same database in a scratch folder before the next build: the
+route stage's first global route and its repairs for the noise setting,
+and the ECO stage on the routed database for the threshold step and the
+slew repair.
+
+Build
+-----
+
+``make signoff`` built both levels from an empty build folder at commit
+9fd64d6 and ran the partition's sign-off beside the top's flow. Its top
+sign-off run was stopped two minutes in, before any figure, because the
+record check of a run without ``--record`` compares with the figures of
+R9 and fails on any change (the partition's run at 9fd64d6 passed 27
+checks and failed only record: power 20.47 against 19.79 mW, the reset
+bound 0.1 against 0.4 ns). Commits c08587b (ECO stage) and 406eebe
+(``--record`` in ``make signoff``) followed, and ``make gds-sorachi_ecc``
+rebuilt the partition's ECO stage, which came out unchanged, and the top
+from its placement, since the ECO setting lives in the top's closure file
+that every stage from placement reads. Each level's sign-off then ran
+with ``make signoff-LEVEL``, and the project's own checks with their make
+targets, all at commit 406eebe. Every stage of both levels is what
+``make`` builds at that commit; a clean checkout of it repeats them
+exactly, since every stage pins its thread count (the partition's route
+stage, run twice, gave byte-identical databases).
+
+Stage times at 8 threads: the partition's flow took 8 minutes from
+synthesis to its views and GDS; the top's took 22 minutes, of which the
+clock trees 10 and routing 6.
+
+Partition
+---------
+
+.. code-block:: text
+
+   eco: before round 1: slew 0 cap 0 setup 0 (worst 3.1 ps) hold under margin 2 (worst 3.2 ps)
+   eco: 2 hold misses, 2 padded at their pins, 0 drivers slowed, 0 left for lack of setup slack
+   eco: round 1: cells added 7, removed 0, resized 505, moved 1
+   eco: round 1: router violations 0
+   eco: after round 1: slew 0 cap 0 setup 0 (worst 3.5 ps) hold under margin 0 (worst 5.5 ps)
+
+Top
+---
+
+.. code-block:: text
+
+   global_route: setup clk_par func_slow wns -182.7 tns -1611.1 failing 27
+   global_route: hold scan_clk shift_fast wns -60.0 tns -5567.4 failing 363
+   [INFO RSZ-0038] Inserted 1827 buffers in 1342 nets.
+   [INFO RSZ-0032] Inserted 4475 hold buffers.
+   [INFO GRT-9010] 2499 gcell edges exceed the adjusted capacity by 2519 tracks; all have free tracks.
+   global_route_repair: setup clk_dfi func_slow wns 7.2 tns 0.0 failing 0
+   global_route_repair: hold scan_clk shift_fast wns 2.9 tns 0.0 failing 0
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: before round 1: slew 9 cap 0 setup 0 (worst 12.6 ps) hold under margin 2 (worst -0.5 ps)
+   eco: 2 hold misses, 0 padded at their pins, 2 drivers slowed, 0 left for lack of setup slack
+   eco: round 1: cells added 6, removed 0, resized 7, moved 0
+   eco: after round 2: slew 2 cap 0 setup 0 (worst 12.6 ps) hold under margin 0 (worst 0.0 ps)
+
+.. list-table:: Cells by the repair that made them (fill and taps left out)
+   :header-rows: 1
+
+   * - class
+     - partition R9
+     - partition R10
+     - top R9
+     - top R10
+   * - logic
+     - 37,545
+     - 37,525
+     - 29,074
+     - 31,173
+   * - hold buffers
+     - 4,896
+     - 5,611
+     - 8,359
+     - 4,513
+   * - long-wire repair
+     - 3
+     - 2
+     - 22,397
+     - 3,302
+   * - setup repair
+     - 2,955
+     - 2,769
+     - 7,003
+     - 7,124
+   * - port buffers
+     - 2,500
+     - 2,510
+     - 10,249
+     - 10,255
+   * - clock tree
+     - 407
+     - 516
+     - 428
+     - 416
+   * - total
+     - 48,306
+     - 48,933
+     - 77,510
+     - 56,783
+
+The classes go by the names that the repairs give their cells, and the
+logic class includes the cells that setup repair rebuilt (566 at the top,
+242 in the partition). The top's long-wire class fell from 22,397 to 3,302
+once the noise repair was off, and its hold buffers from 8,359 to 4,513.
+The partition's hold buffers rose by 715 with the later ``clk_par`` pin
+offsets, which its hold repair now sees as the top delivers them.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (failing)
+     - hold WNS (failing)
+     - insertion, nominal (ps)
+     - mean arrival, partitions and top (ps)
+   * - func, SS
+     - +26.1 clk_par
+     - +16.3 clk_dfi
+     - clk_dfi 579.5 to 628.4 (cap 600, **fails**), clk_par 540.0 to 582.9,
+       clk_reg 572.4 to 583.9
+     - clk_dfi 589.2 and 612.1, clk_par 560.9 and 566.1
+   * - func, FF
+     - +238.0 clk_par
+     - +5.7 clk_dfi
+     - clk_dfi 348.4 to 370.1, clk_par 325.8 to 366.1, clk_reg 328.0 to 341.4
+     - clk_dfi 361.0 and 353.5, clk_par 363.3 and 350.9
+   * - shift, SS
+     - +296.9
+     - +15.8
+     - 537.6 to 614.9
+     - 575.5 and 566.7
+   * - shift, FF
+     - +417.8
+     - **-1.8 (43)**
+     - 308.9 to 359.7
+     - 350.6 and 337.6
+
+Setup is met everywhere, and with it the reset bound that missed in R9.
+Skew within each domain is 41.3 ps (clk_dfi), 47.3 ps (clk_par) and
+11.6 ps (clk_reg) at SS, and the worst ratio-path pair of 10,222 differs by
+48.3 ps (SS) and 24.9 ps (FF), against 100 ps.
+
+Two misses remain, both from the partition's ``clk_par`` pin offsets:
+
+- ``clk_dfi`` insertion reaches 628.4 ps at SS against the 600 ps cap. The
+  partition's clock tree stage found its ``clk_par`` registers 42.1 ps
+  after its ``clk_dfi`` registers with the offset of 131 ps (R9: 109 ps)
+  and padded the ``clk_dfi`` root with two buffers to line them up, so
+  every ``clk_dfi`` register of every partition is about 40 ps later than
+  in R9, and the top's own registers follow them (mean 612.1 ps; the ECO
+  stage found them 21.9 ps late with no pad left to take off).
+- Hold in scan shift at FF misses by up to 1.8 ps on 43 endpoints inside
+  the partitions. The report keeps the ten worst paths, and the five that
+  miss run from ``clk_par`` to ``clk_dfi`` registers in partitions 3 to 5
+  (the symbol port's response registers into the correction queue). The
+  partition's shift
+  constraints put the ``clk_par`` pin 115 ps after the ``clk_dfi`` pin at
+  FF, as flat timing of R9 measured, but R10's top delivers it about 40 ps
+  after: the top's scan delay chain and trunks changed with the new
+  partition views. The partition therefore took credit for a later launch
+  on these paths.
+
+Both come from fitting the partition's pin offsets to the last run's
+top, which moves when the partition does. The next step is a range in place
+of a point: an early and a late source latency for the ``clk_par`` pin that
+covers both levels' spread, so that hold repair inside the partition holds
+for any offset in it, and a ``clk_par`` tree built short enough that the
+``clk_dfi`` root needs no pad.
