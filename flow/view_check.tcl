@@ -15,7 +15,9 @@ set_thread_count $layout_threads
 # An arc passes within 3 ps or 2% of the routed database's own figure,
 # whichever is larger. The ports have no driver and the clock ports no slew,
 # as in the session that wrote the model, so each arc is read at zero
-# transition and at the constraints' output load.
+# transition. An output's tables count the port's own wire, which the model
+# gives as the pin's capacitance and the timer adds to the load on the port,
+# so they are read at the constraints' output load plus that capacitance.
 set tolerance_ps 3.0
 set tolerance_share 0.02
 set output_load 4.0
@@ -44,6 +46,7 @@ proc read_model {path} {
     set templates {}
     set arcs {}
     set pin ""
+    set pin_capacitance 0.0
     set group ""
     set template ""
     while {[gets $file line] >= 0} {
@@ -55,9 +58,12 @@ proc read_model {path} {
             dict with templates $template { lappend indices [split $values ,] }
         } elseif {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
             set template ""
+            set pin_capacitance 0.0
+        } elseif {[regexp {^\s*capacitance\s*:\s*([-\d.eE+]+)} $line -> value]} {
+            set pin_capacitance $value
         } elseif {[regexp {^\s*timing\(\)} $line]} {
             set template ""
-            set arc [dict create related "" type "" early 0 rise {} fall {}]
+            set arc [dict create related "" type "" early 0 rise {} fall {} capacitance $pin_capacitance]
             set group timing
         } elseif {$group eq "timing" && [regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> value]} {
             dict set arc related $value
@@ -102,15 +108,15 @@ proc read_model {path} {
     return $arcs
 }
 
-# Value of a table at zero transition and the output load
-proc table_value {table} {
+# Value of a table at zero transition and the given load
+proc table_value {table {load 0.0}} {
     lassign $table variables indices rows
     if {$variables eq ""} {
         return [lindex $rows 0 0]
     }
     set point {}
     foreach variable $variables index $indices {
-        set at [expr {$variable eq "total_output_net_capacitance" ? $::output_load : 0.0}]
+        set at [expr {$variable eq "total_output_net_capacitance" ? $load : 0.0}]
         set low 0
         while {$low < [llength $index] - 2 && [lindex $index $low+1] < $at} {
             incr low
@@ -374,8 +380,9 @@ foreach {kind port} $samples {
         set related [dict get $arc related]
         set filter [clock_filter $port $related -from]
         set side [expr {[dict get $arc early] ? "min" : "max"}]
+        set load [expr {$output_load + [dict get $arc capacitance]}]
         foreach transition {rise fall} {
-            set model [table_value [dict get $arc $transition]]
+            set model [table_value [dict get $arc $transition] $load]
             set figures [path_figures -scene $scene -path_delay $side {*}$filter -${transition}_to [get_ports $port] $port]
             if {$figures eq ""} {
                 fail "$port: no $side path from $related"
