@@ -117,7 +117,7 @@ figures of the current grids.
    ===============  =======  ================================================
    level            power    source
    ===============  =======  ================================================
-   ``subchannel``   19.8 mW  run R9, partition sign-off
+   ``subchannel``   20.5 mW  run R10, partition sign-off
    ``sorachi_ecc``  244 mW   run R8, top sign-off, each partition at 20.2 mW
    ===============  =======  ================================================
 
@@ -233,7 +233,7 @@ set ``scan_mode`` and ``scan_en`` to 1, hold ``clk_dfi`` low and run
 ``scan_clk``. In the functional mode hold ``scan_clk`` low. The clock
 multiplexers are plain logic, so the idle clock must not toggle. The SRAMs
 are not written in shift. The flops hold arbitrary values afterwards, so
-apply all three resets before functional use. All 72 chains shift in run R9.
+apply all three resets before functional use. All 72 chains shift in run R10.
 
 Views
 =====
@@ -252,7 +252,7 @@ flat timing or a rebuild of the top.
    * - GDS
      - merged layout of both levels. The SRAMs have no layout in the kit and
        stay empty cells, so merge their layouts yourself.
-     - sign-off DRC and LVS of each level. In run R9 the partition is
+     - sign-off DRC and LVS of each level. In run R10 the partition is
        clean, and the README gives the top's state.
    * - LEF
      - abstract with the pins, the M9 supply straps and the obstructions
@@ -302,14 +302,13 @@ them (``u_clock_gen.u_par_buffer.u_buffer/Y`` and
 ``u_clock_gen.u_reg_buffer.u_buffer/Y``), or hold them to the interface's
 budgets.
 
-On the databases of run R9 the Liberty arc check fails on both levels.
-The block's model drops the paths launched by ``clk_par`` to
-``host<n>_wack_valid`` at FF and typical, so those clock-to-output arcs are
-up to 27.9 ps optimistic there (16 of 308 sampled arcs at FF). At SS all
-320 sampled arcs agree. In the partition's model 2 of 89 sampled arcs at SS
-are outside 3 ps or 2 %. Do not trust these arcs until the models are
-fixed. Add the error as margin, or time those ports on the netlist and
-SPEF.
+On the databases of run R10 every check above passes at both levels: the
+LEF and the SPEF at all three corners, the Liberty model's sampled arcs at
+all three corners (94, 84 and 84 arcs in the partition, 320, 308 and 308
+in the block, none outside 3 ps or 2 %), the constraints' slack in both
+modes, and the netlists' equivalence to the RTL. An output's tables count
+the port's own wire, which the model gives as the pin's capacitance and
+your timer adds to the load that you put on the port.
 
 The SRAMs have a typical view only, so every figure that rests on them away
 from the typical corner is an estimate. The constraints derate them by 10 %

@@ -1232,13 +1232,13 @@ Sizes and power
    =========================  ==========================  ==========================
    ``DECODERS``, CQ_DEPTH     1, 3                        none
    instances                  38,064 at synthesis,        29,207 at synthesis,
-                              48,311 routed (R9)          79,256 routed (R9)
-   cell area                  8,294 um² routed (R9)       about 9,400 um² of cells
-                                                          routed (R9)
-   SLVT instances             7.8 % routed (R9)           7.5 % routed, 7.7 % for
-                                                          the whole block (R9)
+                              48,933 routed (R10)         56,759 routed (R10)
+   cell area                  8,296 um² routed (R10)      see the block's sign-off
+                                                          run
+   SLVT instances             8.1 % routed (R10)          3.2 % routed, 7.4 % for
+                                                          the whole block (R10)
    macro area                 none                        13,150 um²
-   power (workload)           19.8 mW (sign-off run R9)   see the block's sign-off
+   power (workload)           20.5 mW (sign-off run R10)  see the block's sign-off
                                                           run
    =========================  ==========================  ==========================
 
@@ -1250,10 +1250,14 @@ synthesizes to about 38,000 cells (37,860 at the RTL freeze), and its
 planned size is corrected to that. The function is unchanged. The
 partition's synthesis count moved to 38,064 when its port budgets changed
 (the derived budgets, section Timing budgets across the partition
-boundary). The top grows from 29,207 cells at synthesis to 79,256 routed
-(run R9, 117,981 in R8): about 10,000 port buffers, 22,000 buffers on the
-long wires over the SRAM columns and the centre channel, 8,300 hold buffers
-and the clock trees. At most 28 % of the instances may be SLVT.
+boundary). The top grows from 29,207 cells at synthesis to 56,759 routed
+(run R10; 79,256 in R9 and 117,981 in R8): about 10,300 port buffers,
+7,100 setup repair cells, 4,500 hold buffers, 3,300 buffers on long wires
+and the clock trees. The layout tool's repair against crosstalk noise on
+nets over and into the partitions is off at the top, because no sign-off
+limit asks for it: at R10's first global route it added 28,944 buffers,
+against 1,827 without it. At most 28 % of the
+instances may be SLVT.
 
 The power figures take about 1.5 fJ per flop and cycle for the clock and the
 data together, 12,000 x 1.5 fJ x 1 GHz = 18 mW in a partition, and about

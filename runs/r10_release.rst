@@ -246,3 +246,44 @@ of a point: an early and a late source latency for the ``clk_par`` pin that
 covers both levels' spread, so that hold repair inside the partition holds
 for any offset in it, and a ``clk_par`` tree built short enough that the
 ``clk_dfi`` root needs no pad.
+
+Own checks
+----------
+
+- Routed-database check: pass. SLVT 8.1 % in the partition, 3.2 % in the
+  top, 7.4 % block-wide; utilization 60.2 % and 74.6 %; channels 5.89 to
+  10.80 um; 448,223 cells in the block.
+- Scan shift of the partition's 8 and the block's 72 chains, and the
+  four-state reset runs of both levels: pass.
+- The block bench on the routed netlists: 12 of 12 runs pass with the
+  partition's netlist alone and 12 of 12 with the block's final database
+  and its partitions, at 32.00 GB/s, a clean read latency of 5 cycles and
+  16 cycles a corrected pair.
+
+Hand-off views
+--------------
+
+``make views`` built every view of both levels. The first check of the
+top's Liberty model failed at all three corners: 5 of 320 arcs at SS,
+worst ``sched_req_addr[0]`` 20.6 ps early, and 4 of 308 at FF and
+typical. The model was right and the check was not. It read the
+clock-to-output tables at the constraints' 4 fF, while the model's tables
+count the port's own wire, which it gives as the output pin's capacitance
+and the timer adds to the load on the port (5.46 fF for
+``sched_req_addr[0]``). Timed in a wrapper with 4 fF on each output, the
+model matched the routed database within 0.2 ps. The error followed each
+port's wire, not its clock (``scan_out[0]``, 0.84 fF, read 1.9 ps early).
+Read at 4 fF plus the pin's capacitance (commit 8ea10c6):
+
+.. code-block:: text
+
+   view_check: subchannel slow: 94 arcs compared, 0 outside 3 ps or 2%
+   view_check: subchannel fast: 84 arcs compared, 0 outside 3 ps or 2%
+   view_check: subchannel typical: 84 arcs compared, 0 outside 3 ps or 2%
+   view_check: sorachi_ecc slow: 320 arcs compared, 0 outside 3 ps or 2%
+   view_check: sorachi_ecc fast: 308 arcs compared, 0 outside 3 ps or 2%
+   view_check: sorachi_ecc typical: 308 arcs compared, 0 outside 3 ps or 2%
+
+The LEF and SPEF checks pass at both levels, and both view netlists are
+equivalent to the RTL (the top with its 8 partitions and 16 SRAMs as
+boxes compared at their pins).
