@@ -360,7 +360,8 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        partition's DFI and host budgets are derived in the specification
        (section Timing budgets across the partition boundary): 462 ps and
        512 ps at SS, and -20 ps at FF.
-     - top sign-off slack, flat timing in every mode and corner (run R9)
+     - top sign-off slack, flat timing in every mode and corner (runs R9,
+       R10; no setup miss in either in R10)
    * - CR-3
      - The top's static drop was 9.6 % on VDD and 25 % on VSS against
        2.4 %. Each bump fed one point on a 1.6 um M9 strap, 9.5 um (VDD) and
@@ -373,7 +374,8 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        over straps of its own rail, fed at their crossings. The bump script
        fails on a site without them. The edge rows hold no cells.
        The derivation is in the specification, section Power grid.
-     - top sign-off ir, both rails (run R9)
+     - top sign-off ir, both rails (run R10: 1.86 % on VDD and 1.79 % on
+       VSS against 2.4 %)
    * - CR-4
      - The partition's shift constraints clocked ``clk_dfi`` and ``clk_par``
        at the same instant, while the top delays ``scan_clk`` into the
@@ -382,9 +384,13 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        missed hold in shift by 37.8 ps (SS, 46 endpoints) and 26.9 ps (FF,
        80).
      - serious
-     - The shift constraints give the ``clk_par`` pin the source latency of
-       the func constraints at each corner.
-     - flat timing, shift at SS and FF (run R9)
+     - The shift constraints give the ``clk_par`` pin a clock of its own,
+       as late against the ``clk_dfi`` pin as flat timing measured it in
+       shift.
+     - flat timing, shift at SS and FF (runs R9, R10). R10 meets shift at
+       SS and misses by 1.8 ps on 43 endpoints at FF, because the top's
+       shift offset moved from R9's 115 ps to about 40 ps at FF (pending
+       row flat_hold).
    * - CR-5
      - The partition holds about 10,500 hold buffers and the top 46,600
        (not 11,700, which counts the tree stage only), with 20,700 long-wire
@@ -412,9 +418,9 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        span 523 to 611 ps at SS, which rules out a gap of 105 ps between the
        trees.
      - serious
-     - As CR-4. The offset is the one the func constraints use at each
-       corner, 109 ps at SS and 78 ps at FF.
-     - flat timing, shift at SS and FF (run R9)
+     - As CR-4. The offsets are those that flat timing of R9 measured:
+       131 ps (SS) and 83 ps (FF) in func, 84 ps and 115 ps in shift.
+     - flat timing, shift at SS and FF (runs R9, R10, as CR-4)
    * - CL-2
      - CR-2 derived the partition's host budget as 450 + 25 + 33 = 508 ps,
        which would still miss by about 55 ps. R8 lost 88 ps between the
@@ -424,7 +430,7 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        partitions', and the derate gap of a tenth of the trunk's delay
        (27 ps at SS). The partition closes at 512 ps.
      - top sign-off slack and flat timing, no setup miss on ``host*`` or
-       ``dfi*`` (run R9)
+       ``dfi*`` (runs R9, R10)
    * - CL-3
      - CR-1's toggle outputs carry no phase to a 500 MHz receiver, may
        arrive up to 1,940 ps after launch, stop in a domain reset and take
@@ -441,4 +447,4 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
      - As CR-3. The feeds are the own-rail crossings under each pad, and
        the M8 straps of each rail stand 6.25 um apart, where M7 drops
        0.08 mV.
-     - top sign-off ir, both rails (run R9)
+     - top sign-off ir, both rails (run R10)

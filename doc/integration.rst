@@ -118,7 +118,8 @@ figures of the current grids.
    level            power    source
    ===============  =======  ================================================
    ``subchannel``   20.5 mW  run R10, partition sign-off
-   ``sorachi_ecc``  244 mW   run R8, top sign-off, each partition at 20.2 mW
+   ``sorachi_ecc``  242 mW   run R10: the top's own 77.7 mW (sign-off) and
+                             eight partitions at 20.5 mW
    ===============  =======  ================================================
 
 At 0.7 V the block's figure is 349 mA per rail (the specification, section

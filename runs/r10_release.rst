@@ -91,10 +91,12 @@ rebuilt the partition's ECO stage, which came out unchanged, and the top
 from its placement, since the ECO setting lives in the top's closure file
 that every stage from placement reads. Each level's sign-off then ran
 with ``make signoff-LEVEL``, and the project's own checks with their make
-targets, all at commit 406eebe. Every stage of both levels is what
-``make`` builds at that commit; a clean checkout of it repeats them
-exactly, since every stage pins its thread count (the partition's route
-stage, run twice, gave byte-identical databases).
+targets, all at commit 406eebe; the view checks ran again at commit
+8ea10c6, which corrects the Liberty check (below). Every stage of both
+levels is what ``make`` builds at commit 406eebe. Every stage pins its
+thread count, and the partition's route stage, run twice, gave
+byte-identical databases, so a clean checkout is expected to repeat them,
+but a single ``make signoff`` from a clean checkout has not been run.
 
 Stage times at 8 threads: the partition's flow took 8 minutes from
 synthesis to its views and GDS; the top's took 22 minutes, of which the
@@ -179,6 +181,80 @@ logic class includes the cells that setup repair rebuilt (566 at the top,
 once the noise repair was off, and its hold buffers from 8,359 to 4,513.
 The partition's hold buffers rose by 715 with the later ``clk_par`` pin
 offsets, which its hold repair now sees as the top delivers them.
+
+Sign-off
+--------
+
+The partition's whole run (``make signoff-subchannel``, 63 minutes at
+``-j 4``) ends as follows, and its figures are in runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1439 s
+   PASS  slack        36 of 36 items passed, 1441 s
+   PASS  ir           2 of 2 items passed, 1680 s
+   PASS  drc          3 of 3 items passed, 2613 s
+   PASS  mutants      2 of 2 items passed, 3058 s
+   PASS  sdc          21 of 21 items passed, 3785 s
+   SIGNOFF PASS subchannel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Partition sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - R9
+     - R10
+   * - setup slack, SS (worst item)
+     - +35.3 ps
+     - +31.2 ps (a lane, ftq1 to ftr1)
+   * - hold slack, FF
+     - +7.1 ps
+     - +5.3 ps
+   * - static IR drop, VDD and VSS
+     - 0.29 % and 0.32 %
+     - 0.28 % (1.97 mV) and 0.30 % (2.09 mV)
+   * - power at the workload
+     - 19.8 mW
+     - 20.5 mW
+   * - cell area
+     - 8,294 um2
+     - 8,296 um2
+
+The top's whole run (``make signoff-sorachi_ecc``, ``-j 8``, 2 hours 34
+minutes) is the first at the top to pass ir, drc, routing, clocks, sdc,
+constrained and exceptions:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 2117 s
+           fail slew/func/SS: 3 pins over; worst load_slew33500/A 0.3492 ns (at most 0.32), _060555_/A2 0.3388 ns (at most 0.32) [open: ...]
+   PASS  slack        42 of 42 items passed, 2118 s
+   PASS  macros       15 of 15 items passed, 2328 s
+   PASS  ir           2 of 2 items passed, 2548 s
+   PASS  drc          3 of 3 items passed, 4132 s
+   PASS  exceptions   3 of 3 items passed, 8374 s
+   PASS  clocks       16 of 16 items passed, 8376 s
+   PASS  constrained  19 of 19 items passed, 8379 s
+   PASS  sdc          21 of 21 items passed, 8397 s
+   PASS  routing      5 of 5 items passed, 9153 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail subchannel: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL sorachi_ecc (not signed off): 27 passed; failed: levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met by 12.2 ps (func, SS) and hold by 1.6 ps (shift, FF). Its static drop is 1.86 % on VDD (13.0 mV) and 1.79 % on VSS (12.6 mV)
+against 2.4 % (R8: 9.6 % and 25 %). The slew misses are the same cells in
+the strips beside the SRAM columns as before the ECO stage's slew repair,
+which took the flow's count from 9 to 2 but left these two drivers.
+The levels check failed because the top's run started (15:28) before the
+partition's run had ended (16:08), so it found no passing run of the
+partition's GDS; the two were started side by side to land within the
+session, against the order that ``make signoff`` keeps. With the
+partition's report in place, ``signoff run signoff/sorachi_ecc.toml --only
+levels`` passes (1 of 1 items), so the block's next whole run, made after
+the partition's, is expected to end ``SIGNOFF OPEN`` on the slew row alone.
+The top's own power at the workload is 77.7 mW, which leaves the
+partitions out (their views carry no power); with eight partitions at
+20.5 mW the block takes about 242 mW.
 
 Flat timing
 -----------
@@ -287,3 +363,51 @@ Read at 4 fF plus the pin's capacitance (commit 8ea10c6):
 The LEF and SPEF checks pass at both levels, and both view netlists are
 equivalent to the RTL (the top with its 8 partitions and 16 SRAMs as
 boxes compared at their pins).
+
+Trial for the next run: the partition's clk_par tree
+----------------------------------------------------
+
+A trial on a copy of R10's partition placement, not built into any
+database of R10, looked at the clock tree stage behind the insertion miss.
+The partition's clk_par domain is 138 registers in the symbol port, 100 to
+150 um from the clk_par pin. Built in the same call as clk_dfi, the tree
+builder stretches it to 183 ps from the pin to line it up with clk_dfi;
+built alone with the same placement and skew bound, it takes 106 ps on
+BUFx12f SLVT cells (156 ps on RVT cells). Rebuilding clk_par alone after the
+combined build (``clock_tree_synthesis -clk_nets clk_par -buf_list
+BUFx12f_ASAP7_75t_SL``) left the clk_dfi tree as it was and needed no pad
+on its root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, cts stage
+     - R10
+     - clk_par rebuilt alone
+   * - pads
+     - BUFx4_R and BUFx6f_SL on clk_dfi
+     - BUFx4_R on clk_par
+   * - clk_dfi insertion at SS
+     - 279.1 to 346.7 ps
+     - 237.4 to 299.6 ps
+   * - clk_par insertion at SS, with the 131 ps offset
+     - 298.3 to 324.0 ps
+     - 255.9 to 277.4 ps
+   * - mean gap clk_par to clk_dfi, SS and FF
+     - -2.4 and 12.8 ps
+     - -2.6 and 23.3 ps
+   * - setup clk_par, func SS
+     - -4.8 ps (443 endpoints, repaired later)
+     - +0.2 ps
+   * - hold buffers at the stage
+     - 5,033
+     - 4,951
+
+Taking 47 ps off the partition's latest clk_dfi register would put the
+block near 581 ps against the 600 ps cap, which flat timing has not
+confirmed. The SLVT tree scales less between the corners than the RVT
+clk_dfi tree, so the gap at FF grows. The same trial gave the shift
+constraints' clk_par pin an early and a late source latency (35 and
+120 ps) in place of a point per corner, for 335 more hold buffers, with
+hold met in every scene of the partition; whether it clears the 43 flat
+misses is untested.

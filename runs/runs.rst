@@ -142,3 +142,15 @@ run that decided something.
      - 48,311; 79,304
      - 8,294.1; 133,632 with the partitions and SRAMs
      - ``r9_closure.rst``
+   * - R10
+     - 9fd64d6 (both levels through GDS from an empty build folder), 406eebe (ECO stage and both sign-off runs), 8ea10c6 (view checks)
+     - both
+     - every stage by make, partition sign-off PASS, top sign-off FAIL on levels only (started before the partition's run ended), electrical open on slew, flat timing, own checks, views
+     - +31.2 (partition, sign-off); +12.2 (top, sign-off); +26.1 flat
+     - 0 at both levels; 0 flat
+     - +5.3 (partition, FF); +1.6 (shift, FF) (top, sign-off); -1.8 flat (shift, FF, 43)
+     - 0
+     - 0 at both levels
+     - 48,933; 56,759
+     - 8,295.9; 131,749 with the partitions and SRAMs with the partitions and SRAMs
+     - ``r10_release.rst``
