@@ -153,4 +153,4 @@ run that decided something.
      - 0 at both levels
      - 48,933; 56,759
      - 8,295.9; 131,749 with the partitions and SRAMs with the partitions and SRAMs
-     - ``r10_release.rst``
+     - ``r10_rebuild.rst``

@@ -1,5 +1,5 @@
-R10: closure of run R9's last misses, and the release run
-=========================================================
+R10: closure of run R9's last misses, rebuilt from an empty build folder
+=========================================================================
 
 Run R10 rebuilt both levels from an empty build folder with the fixes for
 the misses that run R9 left (the design review, section Found in closure):
@@ -22,8 +22,8 @@ the misses that run R9 left (the design review, section Found in closure):
 - The ECO stage pads hold shortfalls at output ports too, and the block's
   timing views keep the divided clocks' arcs.
 
-The first builds of R10 failed in four ways, each fixed at its cause
-before the release run:
+The first builds of R10 failed in five ways, each fixed at its cause
+before the final build:
 
 .. list-table::
    :header-rows: 1

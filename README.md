@@ -22,7 +22,7 @@ supply mesh left out. A picture of the partition is in
 
 The RTL is frozen at commit 4d33336 with `DECODERS` = 1 (the
 specification, section RTL freeze). Run R10, recorded in
-[runs/r10_release.rst](runs/r10_release.rst), built both levels from an
+[runs/r10_rebuild.rst](runs/r10_rebuild.rst), built both levels from an
 empty build folder with `make`, and every figure below comes from its
 databases, built at commit 406eebe.
 
