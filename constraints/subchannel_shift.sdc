@@ -6,27 +6,17 @@ source /opt/signoff/sdc.tcl
 # The top's clock generator puts scan_clk on both clock pins in this mode,
 # and delays it into its clk_par tree by a chain of buffers in place of the
 # divider, so that the trees keep about the balance of mode func while
-# shifting. scan_clk reaches the clk_par pin as a clock of its own, as late
-# against the clk_dfi pin as flat timing of run R9 found in this mode: 84 ps
-# at SS and 115 ps at FF (typical taken between). The chain scales
-# differently from the divider between the corners, so that the offset is
-# not the functional one. With the functional offsets here (109 and 78 ps),
-# flat timing missed hold by up to 5.7 ps on 353 clk_dfi to clk_par
-# endpoints at FF. Hold repair then takes no credit from an earlier clk_par
-# tree.
+# shifting. scan_clk reaches the clk_par pin as a clock of its own, later
+# than the clk_dfi pin by an offset that follows the top's trees, not the
+# divider: flat timing found 84 ps at SS and 115 ps at FF in run R9, and
+# about 40 ps at FF in run R10. The pin therefore takes a range of 35 to
+# 120 ps at every corner, so that hold is repaired for both.
 create_clock -name scan_clk -period 10000 [get_ports clk_dfi]
 create_clock -name scan_clk_par -period 10000 [get_ports clk_par]
 set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_par}]
 set_clock_uncertainty -hold 10 [get_clocks {scan_clk scan_clk_par}]
-
-set pin_offsets {slow 84 typical 100 fast 115}
-set divider_corner slow
-foreach name {::corner_role ::SIGNOFF_ROLE} {
-    if {[info exists $name]} {
-        set divider_corner [set $name]
-    }
-}
-set_clock_latency -source [dict get $pin_offsets $divider_corner] [get_clocks scan_clk_par]
+set_clock_latency -source -early 35 [get_clocks scan_clk_par]
+set_clock_latency -source -late 120 [get_clocks scan_clk_par]
 
 # Variation
 set_timing_derate -early 0.95 -cell_delay

@@ -23,5 +23,10 @@ set routed_hold_margin 5
 # Clock balance pads
 set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
+# Buffers of the clk_par tree
+# The regular threshold's buffers leave the tree at 156 ps, too late to do
+# without a pad on clk_dfi.
+set par_clock_cells {BUFx12f_ASAP7_75t_SL}
+
 # The ECO stage repairs slew and capacitance too
 set eco_repair_design 1

@@ -2,6 +2,14 @@
 
 # Build the trees from the clock ports
 clock_tree_synthesis -max_skew $clock_tree_skew -apply_ndr none
+
+# Build clk_par's tree again on its own
+# Built with clk_dfi, the tree builder delays clk_par to the latest clk_dfi
+# register (183 ps from the pin against 106 ps alone on run R10's
+# placement), and the pads below then go on clk_dfi's root, which the
+# block's insertion limit pays for. Alone it comes out early, so the pad
+# goes on clk_par instead.
+clock_tree_synthesis -max_skew $clock_tree_skew -apply_ndr none -clk_nets clk_par -buf_list $par_clock_cells
 set ::clock_tree_built 1
 
 # Gap between the two clocks' mean arrivals
@@ -40,8 +48,7 @@ proc pad_root {clock} {
 }
 
 # Even out the two clocks
-# The tree builder times clk_par against the latest clk_dfi register, while
-# the port budgets take both clocks at their mean arrivals. Pads at the root
+# The port budgets take both clocks at their mean arrivals. Pads at the root
 # of the earlier clock bring the means within the tolerance, or as near as
 # the pads allow.
 read_scenes $design {func slow}
