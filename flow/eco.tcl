@@ -74,7 +74,11 @@ proc total {counts} {
 # repair_timing -hold on the routed top added 5,200 buffers for 28
 # endpoints at most 1.8 ps short (run R9), so each missing endpoint gets a
 # delay buffer of its own instead, where its setup slack allows it.
-set hold_pad_cell BUFx2_ASAP7_75t_R
+# The pad is the fastest of these that meets the margin: the regular
+# threshold's pad (33 ps at SS) closed a 9 ps miss at FF on two host inputs
+# of the top, and flat timing then missed setup by 2.4 ps on them (run R11's
+# first build).
+set hold_pad_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set hold_pad_setup 40
 
 # Worst slack of a pin or port over all scenes, setup (max) or hold (min)
@@ -95,7 +99,7 @@ proc pin_slack {name kind} {
 
 # Same cell on the next slower threshold, or nothing
 proc slower_master {name} {
-    foreach {from to} {_75t_SL _75t_R _75t_R _75t_L} {
+    foreach {from to} {_75t_SL _75t_L _75t_L _75t_R} {
         if {[string match *$from $name]} {
             set slower [string range $name 0 end-[string length $from]]$to
             if {[get_lib_cells -quiet */$slower] ne ""} {
@@ -156,10 +160,18 @@ proc repair_hold_pins {margin} {
         }
 
         # An output port is padded between its own buffer and the pin
+        set cells $::hold_pad_cells
         if {$port} {
-            insert_buffer -buffer_cell $::hold_pad_cell -net [get_nets -of_objects $pin] -buffer_name hold_pad
+            set pad [insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets -of_objects $pin] -buffer_name hold_pad]
         } else {
-            insert_buffer -buffer_cell $::hold_pad_cell -load_pins $pin -buffer_name hold_pad
+            set pad [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -buffer_name hold_pad]
+        }
+        # Slower pads in turn while the margin is not met
+        foreach cell [lrange $cells 1 end] {
+            if {[pin_slack $name min] >= $margin} {
+                break
+            }
+            replace_cell [get_full_name $pad] $cell
         }
         incr padded
     }
