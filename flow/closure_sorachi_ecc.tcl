@@ -37,3 +37,16 @@ set routed_hold_margin 0
 # and left the router with violations; on R10's it took them from 9 to 2
 # with 6 buffers and a clean route.
 set eco_repair_design 1
+
+# Room kept on the upper layers at global route
+# Over the SRAM groups M6 is the only horizontal layer, and the nets from
+# the outer banks' logic to the centre cross both macros of a group on it.
+# With a quarter of every layer kept back for pin access, which M6 and M7
+# need least, the router took those nets round the group: 200 to 245 um of
+# wire for 75 to 100 um between their pins, and their slew missed the
+# limit at the far end (run R11's first build, 40 nets at 270 ps and over).
+# Keeping back 5% on M6 and M7, global routing of the same tree stage
+# overflowed 71 gcell edges in place of 1,340 after the slew repair, which
+# then needed 992 buffers in place of 1,426 and left 38 pins over 320 ps in
+# place of 76 (estimates on the global routes, before setup repair).
+set upper_routing_adjustment {M6-M7 0.05}

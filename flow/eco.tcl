@@ -16,6 +16,12 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal [dict get $signal_layers $design] -clock [dict get $clock_layers $design]
 set_global_routing_layer_adjustment [dict get $signal_layers $design] $routing_adjustment
+# Less room kept on some upper layers, where the level's closure says so
+if {[info exists upper_routing_adjustment]} {
+    foreach {layers adjustment} $upper_routing_adjustment {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+}
 set reports $build_dir/reports
 file mkdir $reports
 

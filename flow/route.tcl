@@ -25,6 +25,12 @@ if {[info exists ::env(STAGE_HOOKS)] && [file exists $::env(STAGE_HOOKS)]} {
 # Global route
 # The congestion report lists every gcell edge that overflows.
 set_global_routing_layer_adjustment [dict get $signal_layers $design] $routing_adjustment
+# Less room kept on some upper layers, where the level's closure says so
+if {[info exists upper_routing_adjustment]} {
+    foreach {layers adjustment} $upper_routing_adjustment {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+}
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route $reports $design

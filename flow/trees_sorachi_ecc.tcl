@@ -262,6 +262,12 @@ proc pad_tree {root error} {
 # routed (run R8). Each change below is routed again incrementally before
 # it is timed.
 set_global_routing_layer_adjustment [dict get $signal_layers $design] $routing_adjustment
+# Less room kept on some upper layers, where the level's closure says so
+if {[info exists upper_routing_adjustment]} {
+    foreach {layers adjustment} $upper_routing_adjustment {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+}
 global_route
 global_route -start_incremental
 
