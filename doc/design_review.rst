@@ -385,12 +385,13 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        80).
      - serious
      - The shift constraints give the ``clk_par`` pin a clock of its own,
-       as late against the ``clk_dfi`` pin as flat timing measured it in
-       shift.
-     - flat timing, shift at SS and FF (runs R9, R10). R10 meets shift at
-       SS and misses by 1.8 ps on 43 endpoints at FF, because the top's
-       shift offset moved from R9's 115 ps to about 40 ps at FF (pending
-       row flat_hold).
+       later than the ``clk_dfi`` pin. A point a corner taken from the last
+       top's flat timing (R9: 84 and 115 ps at SS and FF) missed by 1.8 ps
+       at FF in R10, whose top delivered about 40 ps, so the pin now takes
+       an early and a late source latency of 35 and 120 ps at every corner.
+     - flat timing, shift at SS and FF (runs R9, R10, R11). R10 missed by
+       1.8 ps on 43 endpoints at FF; R11 (commit 0e3ee2a) meets hold in
+       shift at both corners (+7.3 ps at SS, +0.6 ps at FF).
    * - CR-5
      - The partition holds about 10,500 hold buffers and the top 46,600
        (not 11,700, which counts the tree stage only), with 20,700 long-wire
@@ -418,9 +419,10 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        span 523 to 611 ps at SS, which rules out a gap of 105 ps between the
        trees.
      - serious
-     - As CR-4. The offsets are those that flat timing of R9 measured:
-       131 ps (SS) and 83 ps (FF) in func, 84 ps and 115 ps in shift.
-     - flat timing, shift at SS and FF (runs R9, R10, as CR-4)
+     - As CR-4. The func offsets are those that flat timing of R9
+       measured, 131 ps (SS) and 83 ps (FF); in shift the pin takes the
+       range of 35 to 120 ps.
+     - flat timing, shift at SS and FF (runs R9, R10, R11, as CR-4)
    * - CL-2
      - CR-2 derived the partition's host budget as 450 + 25 + 33 = 508 ps,
        which would still miss by about 55 ps. R8 lost 88 ps between the

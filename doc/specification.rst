@@ -1038,25 +1038,41 @@ it, so both clocks reach the ratio-path registers together.
    margin                                     50           165          165
    =========================================  ===========  ===========  ===========
 
-The built trees of run R9 follow the plan with a longer partition tree.
-The top balances its trunks and its own registers against the partitions'
-mean register arrival, which each partition's views stage measures behind
-its clock pins. It times the trees on global routes for that, since the
-placement estimate made the M6 trunks 50 ps slower than routed (run R8).
+The built trees follow the plan with a shorter partition tree and a longer
+trunk. The top balances its trunks and its own registers against the
+partitions' mean register arrival, which each partition's views stage
+measures behind its clock pins. It times the trees on global routes for
+that, since the placement estimate made the M6 trunks 50 ps slower than
+routed (run R8).
 
-.. table:: Built trees at SS (ps, from the ``clk_dfi`` port, nominal, flat timing of run R9)
+.. table:: Built trees at SS (ps, from the ``clk_dfi`` port, nominal, flat timing of runs R9 and R11)
 
    ===========================================  ===========  ===========  ===========
    segment                                      ``clk_dfi``  ``clk_par``  ``clk_reg``
    ===========================================  ===========  ===========  ===========
-   partition pins, mean                         286          416          none
-   tree in the partition, mean                  275          146          none
-   partitions' registers, mean                  561          563          none
-   top's own registers, mean                    549          567          577
-   registers, earliest to latest                543 to 579   553 to 581   573 to 581
+   partition pins, mean (R9)                    286          416          none
+   partition pins, mean (R11)                   308          448          none
+   tree in the partition, mean (R9)             275          146          none
+   tree in the partition, mean (R11)            245          135          none
+   partitions' registers, mean (R9)             561          563          none
+   partitions' registers, mean (R11)            553          583          none
+   top's own registers, mean (R9)               549          567          577
+   top's own registers, mean (R11)              563          581          not measured
+   registers, earliest to latest (R9)           543 to 579   553 to 581   573 to 581
+   registers, earliest to latest (R11)          543 to 575   560 to 643   553 to 558
    cap                                          600          715          715
-   skew within the domain                       46           30           9
+   skew within the domain (R9)                  46           30           9
+   skew within the domain (R11)                 28           90           6
    ===========================================  ===========  ===========  ===========
+
+In run R11 the top's ``clk_par`` tree has one level-2 net that spans the
+west SRAM group (453 to 599 um) with 362 um of wire and drives five tree
+buffers and eight SRAM clock buffers. The stage from that net's driver
+through the tree buffer on the group's far side takes 145 ps at SS, about
+three times its neighbours', and it clocks bank 1's registers there. Those registers
+are the latest of the domain, 83 ps after bank 1's earliest, and the worst
+ratio-path pair, from partition 1's symbol port into bank 1, differs by
+101.5 ps against the 100 ps allowed.
 
 The global routes did not give the trunks within the tolerance either.
 They put the ``clk_par`` pins 162 ps after the ``clk_dfi`` pins, so two
@@ -1065,17 +1081,30 @@ was 100 ps. The ECO stage therefore measures the partitions' and the top's
 register arrival again on the extracted wires of the routed database and
 takes out the pads that exceed the tolerance, in run R9 both pads of the
 ``clk_dfi`` trunk and one pad each of the ``clk_par`` and ``clk_reg`` core
-trees. The table gives the result. The worst ratio-path pair differs by
-30 ps at SS and 36 ps at FF.
+trees. The worst ratio-path pair then differed by 30 ps at SS and 36 ps
+at FF (run R9).
 
 The partition is closed against the clock pins as the top delivers them.
 Its constraints give the ``clk_par`` pin the offset behind the ``clk_dfi``
-pin that flat timing of run R9 found: 131 ps at SS and 83 ps at FF in mode
-``func``, where the divider sets it, and 84 ps at SS and 115 ps at FF in
-mode ``shift``, where a chain of buffers stands in for the divider and
-scales differently. With the divider's own delay there (109 and 78 ps),
-hold repair in the partition met paths from ``clk_dfi`` to ``clk_par``
-that missed by up to 5.7 ps in flat timing.
+pin that flat timing of run R9 found in mode ``func``, where the divider
+sets it: 131 ps at SS and 83 ps at FF. With the divider's own delay there
+(109 and 78 ps), hold repair in the partition met paths from ``clk_dfi``
+to ``clk_par`` that missed by up to 5.7 ps in flat timing. In mode
+``shift`` a chain of buffers stands in for the divider, and the offset
+follows the top's trees rather than a cell's delay: flat timing found 84
+and 115 ps (SS, FF) in run R9 and about 40 ps at FF in run R10. The shift
+constraints therefore give the pin an early and a late source latency of
+35 and 120 ps at every corner, so that the partition's hold repair holds
+for any offset in that range.
+
+The partition builds its ``clk_par`` tree a second time, alone, after the
+tree builder has built both clocks. Built with ``clk_dfi``, the
+``clk_par`` tree (138 registers of the symbol port) was stretched to
+183 ps to meet the latest ``clk_dfi`` register, and the pads that then
+line up the two clocks' mean arrivals went on the ``clk_dfi`` root, about
+40 ps that the block's 600 ps cap paid for (run R10). Alone, on BUFx12f
+SLVT buffers, it takes about 106 ps, and the pad goes on the ``clk_par``
+root instead (run R11).
 
 Skew is held to 100 ps within each domain across all partitions and the top,
 and between ``clk_dfi`` and ``clk_par`` at every ratio-path register pair. The
