@@ -361,7 +361,7 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        (section Timing budgets across the partition boundary): 462 ps and
        512 ps at SS, and -20 ps at FF.
      - top sign-off slack, flat timing in every mode and corner (runs R9,
-       R10; no setup miss in either in R10)
+       R10, R11; no setup miss in either in R10 or R11)
    * - CR-3
      - The top's static drop was 9.6 % on VDD and 25 % on VSS against
        2.4 %. Each bump fed one point on a 1.6 um M9 strap, 9.5 um (VDD) and
@@ -375,7 +375,7 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        fails on a site without them. The edge rows hold no cells.
        The derivation is in the specification, section Power grid.
      - top sign-off ir, both rails (run R10: 1.86 % on VDD and 1.79 % on
-       VSS against 2.4 %)
+       VSS; run R11: 1.51 % and 1.59 %, against 2.4 %)
    * - CR-4
      - The partition's shift constraints clocked ``clk_dfi`` and ``clk_par``
        at the same instant, while the top delays ``scan_clk`` into the
@@ -413,7 +413,11 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        R10's first global route it added 28,944 buffers, against 1,827
        without it. The top's route stage turns it off, and the class fell
        from 22,397 (R9) to 3,302.
-     - counts by class before and after in runs R9 and R10
+     - counts by class before and after in runs R9, R10 and R11. R11's
+       top holds 11,539 hold buffers (R10: 4,513), most on the
+       scheduler's response inputs, whose ``clk_par`` registers in the
+       fetcher sit about 100 ps after the domain's mean; the README lists
+       it as open.
    * - CL-1
      - CR-4 first blamed the clock multiplexers. The flat shift arrivals
        span 523 to 611 ps at SS, which rules out a gap of 105 ps between the

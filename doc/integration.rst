@@ -109,7 +109,7 @@ that budget.
    ===========  ==============  ======================================
 
 Run R8 missed both shares on the earlier grids (partition 0.62 %, top 9.6 %
-on VDD and 25 % on VSS). The Sorachi-ECC README, section Status, gives the
+on VDD and 25 % on VSS). The Sorachi-ECC README, section Release 1.0, gives the
 figures of the current grids.
 
 .. table:: Power at the workload
@@ -117,9 +117,10 @@ figures of the current grids.
    ===============  =======  ================================================
    level            power    source
    ===============  =======  ================================================
-   ``subchannel``   20.5 mW  run R10, partition sign-off
-   ``sorachi_ecc``  242 mW   run R10: the top's own 77.7 mW (sign-off) and
-                             eight partitions at 20.5 mW
+   ``subchannel``   20.5 mW  run R11, partition sign-off
+   ``sorachi_ecc``  243 mW   run R11, the block's sign-off power check at the
+                             workload (R10: 242 mW, the top's own 77.7 mW
+                             and eight partitions at 20.5 mW)
    ===============  =======  ================================================
 
 At 0.7 V the block's figure is 349 mA per rail (the specification, section

@@ -1261,13 +1261,13 @@ Sizes and power
    =========================  ==========================  ==========================
    ``DECODERS``, CQ_DEPTH     1, 3                        none
    instances                  38,064 at synthesis,        29,207 at synthesis,
-                              48,933 routed (R10)         56,759 routed (R10)
-   cell area                  8,296 um² routed (R10)      see the block's sign-off
+                              49,216 routed (R11)         63,267 routed (R11)
+   cell area                  8,316 um² routed (R11)      see the block's sign-off
                                                           run
-   SLVT instances             8.1 % routed (R10)          3.2 % routed, 7.4 % for
-                                                          the whole block (R10)
+   SLVT instances             8.1 % routed (R11)          2.4 % routed, 7.3 % for
+                                                          the whole block (R11)
    macro area                 none                        13,150 um²
-   power (workload)           20.5 mW (sign-off run R10)  see the block's sign-off
+   power (workload)           20.5 mW (sign-off run R11)  see the block's sign-off
                                                           run
    =========================  ==========================  ==========================
 
@@ -1279,10 +1279,12 @@ synthesizes to about 38,000 cells (37,860 at the RTL freeze), and its
 planned size is corrected to that. The function is unchanged. The
 partition's synthesis count moved to 38,064 when its port budgets changed
 (the derived budgets, section Timing budgets across the partition
-boundary). The top grows from 29,207 cells at synthesis to 56,759 routed
-(run R10; 79,256 in R9 and 117,981 in R8): about 10,300 port buffers,
-7,100 setup repair cells, 4,500 hold buffers, 3,300 buffers on long wires
-and the clock trees. The layout tool's repair against crosstalk noise on
+boundary). The top grows from 29,207 cells at synthesis to 63,267 routed
+(run R11; 56,759 in R10, 79,256 in R9 and 117,981 in R8): about 11,500
+hold buffers, 10,200 port buffers, 7,900 setup repair cells, 2,100
+buffers on long wires and the clock trees. Its hold buffers rose from
+4,500 in R10, most on the scheduler's response inputs, whose ``clk_par``
+registers in the fetcher sit about 100 ps after the domain's mean. The layout tool's repair against crosstalk noise on
 nets over and into the partitions is off at the top, because no sign-off
 limit asks for it: at R10's first global route it added 28,944 buffers,
 against 1,827 without it. At most 28 % of the
@@ -1348,3 +1350,16 @@ sized for 52 % utilization at the floorplan, and the block's die is
 1,134.92 x 156.06 um (177,115 um²). From the freeze on, an RTL change needs
 a reason from a report, a review finding or a failing test, and the design
 review table records it.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 7c0db07. Its databases come from run R11's release
+run, one ``make signoff`` from a clean checkout of commit 0e3ee2a with an
+empty build folder, and 7c0db07 changes no input of the flow: it only
+takes out a pending row that the release run found empty. The whole
+sign-off runs of both levels were made at 7c0db07 on the release run's
+databases. The release keeps ``DECODERS`` = 1 and the RTL of commit
+4d33336. What is signed off, the figures against each target and the
+misses that stand are in the Sorachi-ECC README, sections Release 1.0
+and Closed and open.

@@ -130,14 +130,14 @@ hold repair on the global routes took 11,603 buffers (first build:
 7,897), most on the scheduler's response inputs into the fetcher, whose
 ``clk_par`` registers sit about 100 ps after the domain's mean.
 
-The slew misses were not cured. The flow reads no pin over 320 ps after
-the ECO stage, but 59 pins over 270 ps, again on nets that cross an SRAM
-group round it (194 to 273 um of wire for 74 to 109 um between their
-pins). Less room kept back on M6 and M7 at global route did not keep
-these nets straight in the routed database. This was the third
-attempt at these misses (R9: no slew repair in the ECO stage; R10: the
-ECO stage repairs slew; R11: less kept back on M6 and M7), so the row
-stays open with its cause.
+The flow reads no slew pin over 320 ps after the ECO stage (R10: 2),
+though 59 pins read over 270 ps, again on nets that cross an SRAM group
+round it (194 to 273 um of wire for 74 to 109 um between their pins), so
+the detours are fewer but not gone. Sign-off read none over 320 ps on this
+database (below), where R10's had 3 pins up to 349.2 ps. This was the
+third attempt at these misses (R9: no slew repair in the ECO stage; R10:
+the ECO stage repairs slew; R11: less kept back on M6 and M7), and the
+first that cleared them.
 
 A control build at commit 5e5160a, with the same partition and a quarter
 kept back on every layer, was made in a scratch folder to tell the two
@@ -152,4 +152,193 @@ endpoints up to 2.7 ps short of hold, which it could not pad for lack of
 setup slack (none of either). The release run was therefore made at
 commit 0e3ee2a.
 
-.. RELEASE
+Release run
+-----------
+
+``make signoff`` ran from a clean checkout of commit 0e3ee2a, with an empty
+build folder, from 20:27 UTC. It built both levels to GDS (the partition
+in 8 minutes, the top in 25: clock trees 8.5, routing 8.8, ECO stage 3.4,
+GDS 3.3), ran the partition's sign-off beside the top's flow and the top's
+after it, then the project's own checks and the hand-off views. Its
+databases are byte for byte those of the second build above (the final
+DEF of each level has the same SHA-256), so the flat-timing and own-check
+figures of this record hold for the release run.
+
+The partition's sign-off in the release run ends ``SIGNOFF PASS`` with 26
+checks; lock was not applicable, since the specification's lock is looked
+up beside the checkout's folder and the clean checkout stood elsewhere.
+``signoff lock`` in the project's checkout passes on the same locked files.
+
+The top's sign-off in the release run failed electrical on one item and
+then stopped: the pending row ``sorachi_ecc:electrical:slew/*``, kept from
+R10, had nothing left under it ("nothing fails under the pending row ...:
+remove the row"), while every slew and capacitance item passed. The run
+was killed by the kernel's out-of-memory handler at 22:18 UTC, after 22
+checks (all others passing: size, structure, design, equiv, placement,
+bench, coverage, gatesim, crossings, rtl, mutants, grid, lvs, parasitics,
+slack, corners, power), because a second whole sign-off run of the top and
+one of the partition had been started beside it for the commit below
+(12.5 GB resident; the machine has 47 GB). ``make signoff`` then ran the
+own checks and the views, and ended at 22:44 UTC with status 2, since the
+top's sign-off had not passed and flat timing fails the ratio limit.
+
+Commit 7c0db07 removes the stale row and changes no input of the flow.
+Both whole sign-off runs were made at that commit in a clean checkout
+beside the project's folder, on the release run's build folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS subchannel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  electrical   13 of 13 items passed, 2387 s
+   PASS  slack        42 of 42 items passed, 2389 s
+   PASS  drc          3 of 3 items passed, 6179 s
+   PASS  clocks       16 of 16 items passed, 7695 s
+   PASS  macros       15 of 15 items passed, 7718 s
+   PASS  sdc          21 of 21 items passed, 7719 s
+   PASS  ir           2 of 2 items passed, 7816 s
+   PASS  routing      5 of 5 items passed, 8465 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sorachi_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - partition R10
+     - partition R11
+     - top R10
+     - top R11
+   * - setup slack, SS (worst item)
+     - +31.2 ps
+     - +29.9 ps (a lane, ftr2 to ftq2)
+     - +12.2 ps
+     - +15.2 ps (``host3_req_tag[6]`` into partition 3)
+   * - hold slack, FF
+     - +5.3 ps
+     - +4.9 ps
+     - +1.6 ps
+     - +1.2 ps (func and shift)
+   * - static IR drop, VDD and VSS
+     - 0.28 % and 0.30 %
+     - 0.28 % (1.93 mV) and 0.27 % (1.88 mV)
+     - 1.86 % and 1.79 %
+     - 1.51 % (10.6 mV) and 1.59 % (11.2 mV)
+   * - worst slew, SS
+     - met
+     - met
+     - 349.2 ps (3 pins over 320)
+     - 307 ps at ``_059606_/A2``
+   * - power at the workload
+     - 20.5 mW
+     - 20.5 mW
+     - 77.7 mW (top's own)
+     - 243.1 mW (the power check's total for the block's run)
+
+The top's whole run took 2 hours 21 minutes at ``-j 6``, its DRC most of
+it. Release 1.0 is commit 7c0db07 (the README, section Release 1.0).
+
+Own checks of the release run
+-----------------------------
+
+Scan shift passed through the partition's 8 and the block's 72 chains,
+the four-state reset runs of both levels passed, and the bench passed all
+12 runs on the partition's routed netlist and all 12 on the block's with
+its partitions. Excerpts of the release run's log:
+
+.. code-block:: text
+
+   check_figures: bench_subchannel_gbps = 32, goal >= 32.0: ok
+   check_figures: bench_read_latency_cycles = 5, goal <= 8: ok
+   check_figures: corrected_cycles_times_decoders = 16, goal <= 16.0: ok
+   final: subchannel 49216 cells, 4006 SLVT (8.1%), utilization 60.3%
+   final: top 63267 cells, 1529 SLVT (2.4%)
+   final: top utilization 74.9%
+   final: block 456995 cells, 33577 SLVT (7.3%)
+   final: channels 5.89 to 10.80 um
+   flat: func slow ratio clk_dfi-clk_par pairs 10222 worst 101.5 limit 100 fail
+   flat: func fast ratio clk_dfi-clk_par pairs 10222 worst 75.3 limit 100 pass
+   flat: shift slow result pass
+   flat: shift fast result pass
+   view_check: subchannel slow: 94 arcs compared, 0 outside 3 ps or 2%
+   view_check: sorachi_ecc slow: 320 arcs compared, 0 outside 3 ps or 2%
+   view_files: PASS
+   eqcheck: PASS
+
+The Liberty checks passed at the fast and typical corners too (84 and 84
+arcs in the partition, 308 and 308 in the block, none outside 3 ps or
+2 %), and the LEF and SPEF checks and the equivalence of the view
+netlists to the RTL passed at both levels. Flat timing's figures are those of the second build's table above.
+
+Cells by class
+--------------
+
+.. list-table:: Cells by the repair that made them (fill and taps left out)
+   :header-rows: 1
+
+   * - class
+     - partition R10
+     - partition R11
+     - top R10
+     - top R11, first build
+     - top R11, release
+   * - logic
+     - 37,525
+     - 37,649
+     - 31,173
+     - 31,532
+     - 31,246
+   * - hold buffers
+     - 5,611
+     - 5,882
+     - 4,513
+     - 7,912
+     - 11,539
+   * - long-wire repair
+     - 2
+     - 3
+     - 3,302
+     - 2,904
+     - 2,099
+   * - setup repair
+     - 2,769
+     - 2,681
+     - 7,124
+     - 7,218
+     - 7,856
+   * - port buffers
+     - 2,510
+     - 2,487
+     - 10,255
+     - 10,257
+     - 10,228
+   * - clock tree
+     - 516
+     - 514
+     - 416
+     - 339
+     - 323
+   * - total
+     - 48,933
+     - 49,216
+     - 56,783
+     - 60,162
+     - 63,291
+
+The partition's counts are those of both R11 builds. The top's hold
+buffers rose at the route stage's repair on the global routes (7,897 and
+11,603 buffers there), most on the scheduler's response inputs into the
+fetcher: their input budgets count from the ``clk_par`` domain's mean
+arrival, and the fetcher's registers sit about 100 ps after it (-89 ps of
+hold on ``sched_rsp_data[111]`` before the repair). The control build
+without the routing setting took as many, so they follow the top's
+placement and clock tree, not the setting.
+
+Next steps
+----------
+
+- Ratio skew: hang the SRAMs' clock buffers on nets that do not span an
+  SRAM group, so that the top's ``clk_par`` tree gets a branch point on
+  each side of a group and bank 1's registers are not clocked through a
+  362 um level-2 net.
+- The fetcher's ``clk_par`` registers: balance them to the domain's mean,
+  which takes the hold buffers on the scheduler's response inputs with it.

@@ -152,5 +152,17 @@ run that decided something.
      - 0
      - 0 at both levels
      - 48,933; 56,759
-     - 8,295.9; 131,749 with the partitions and SRAMs with the partitions and SRAMs
+     - 8,295.9; 131,749 with the partitions and SRAMs
      - ``r10_rebuild.rst``
+   * - R11
+     - 761e63d (first build), 0e3ee2a (second build; release run of both levels from a clean checkout), 7c0db07 (whole sign-off runs of both levels on the release run's databases)
+     - both
+     - release run: every stage by one make signoff, own checks, views; partition sign-off PASS; top sign-off PASS at 7c0db07 (the release run's own top run failed electrical on a stale pending row and was stopped by the memory limit); flat timing met but for the ratio pair
+     - +29.9 (partition, sign-off); +15.2 (top, sign-off); +16.6 flat
+     - 0 at both levels; 0 flat
+     - +4.9 (partition, FF); +1.2 (FF) (top, sign-off); +0.6 flat (func and shift, FF)
+     - 0
+     - 0 at both levels
+     - 49,216; 63,267
+     - 8,315.8; 8,066.9 (top's own cells, sign-off) with the partitions and SRAMs
+     - ``r11_release.rst``
