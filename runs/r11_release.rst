@@ -262,7 +262,6 @@ its partitions. Excerpts of the release run's log:
    view_check: subchannel slow: 94 arcs compared, 0 outside 3 ps or 2%
    view_check: sorachi_ecc slow: 320 arcs compared, 0 outside 3 ps or 2%
    view_files: PASS
-   eqcheck: PASS
 
 The Liberty checks passed at the fast and typical corners too (84 and 84
 arcs in the partition, 308 and 308 in the block, none outside 3 ps or
