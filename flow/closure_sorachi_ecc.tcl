@@ -17,6 +17,9 @@ set trunk_buffer_cells BUFx12f_ASAP7_75t_SL
 set core_buffer_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_clock_cell BUFx12f_ASAP7_75t_SL
 set sram_clock_lead 20
+# An SRAM's clock buffer climbs the register tree towards this lead, but
+# onto no net whose tree buffers it would delay by more than this (ps).
+set sram_clock_disturbance 3
 set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Hold

@@ -172,8 +172,51 @@ estimate_parasitics -placement
 # Its clock pin gets a buffer of its own beside the nearest leaf buffer of
 # its clock, so that its large pin does not load the branch. The buffer's
 # input climbs the tree until the SRAM is clocked a little before the
-# registers around it, which saves hold buffers on its inputs.
+# registers around it, which saves hold buffers on its inputs. A climb
+# stops short of a net where the new load would delay the tree's own
+# buffers on it by more than sram_clock_disturbance against the tree as
+# built: on a net that spans an SRAM group, an SRAM buffer at the far side
+# lengthens the wire to every buffer there. In run R11 eight SRAM buffers
+# climbed onto one level-2 net of 362 um, its two buffers beyond the west
+# group came out 33 ps late at this stage and 66 ps late once routed, and
+# the registers behind them missed the ratio limit against the
+# partitions' clk_dfi registers. With the limit of run R12, the top's
+# clk_par leaf buffers' registers spread over 18.5 ps at this stage (R11:
+# 61 ps). Thirteen of the sixteen SRAMs then stay low on the tree, clocked
+# from 10.4 ps after to 1.1 ps before the registers (R11: 28 to 56 ps
+# before them), which costs hold buffers on their inputs.
 set core_net [$db_block findNet [dict get $tree_nets clk_par_core]]
+set tree_inputs {}
+set pending_nets [list $core_net]
+while {[llength $pending_nets] > 0} {
+    set net [lindex $pending_nets 0]
+    set pending_nets [lrange $pending_nets 1 end]
+    foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && [$master isCore] && ![$master isSequential]} {
+            dict set tree_inputs $load [rise_arrival $load func_slow clk_par]
+            foreach term [[$load getInst] getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    lappend pending_nets [$term getNet]
+                }
+            }
+        }
+    }
+}
+
+# Largest delay that a net's tree buffers have gained against the tree as
+# built
+proc tree_disturbance {net} {
+    global tree_inputs
+    set worst 0.0
+    foreach load [$net getITerms] {
+        if {[dict exists $tree_inputs $load]} {
+            set worst [expr {max($worst, [rise_arrival $load func_slow clk_par] - [dict get $tree_inputs $load])}]
+        }
+    }
+    return $worst
+}
+
 dict for {inst root} $sram_pins {
     set pin [$inst findITerm clk]
     $pin connect [leaf_input_net $core_net $pin]
@@ -186,11 +229,21 @@ dict for {inst root} $sram_pins {
         if {$lead >= $sram_clock_lead} {
             break
         }
-        set parent [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+        set below [$input getNet]
+        set parent [[[$below getFirstOutput] getInst] findITerm A]
         set net [$parent getNet]
         $input disconnect
         $input connect $net
         estimate_parasitics -placement
+        set disturbance [tree_disturbance $net]
+        if {$disturbance > $sram_clock_disturbance} {
+            puts [format "cts: %s clock stays off %s, which it would delay by %.1f ps" [$inst getName] \
+                [$net getName] $disturbance]
+            $input disconnect
+            $input connect $below
+            estimate_parasitics -placement
+            break
+        }
     }
     puts [format "cts: %s clock on %s, %.1f ps ahead of the registers" [$inst getName] [[$input getNet] getName] \
         [expr {$registers - [rise_arrival $pin func_slow clk_par]}]]
