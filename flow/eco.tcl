@@ -237,6 +237,55 @@ proc route_touched {round} {
     }
 }
 
+# Nets of the slew misses whose routes run far round
+# A route that the router took round a congested SRAM group can be three
+# times as long as the span of its pins, and no buffer or size on its
+# driver meets the slew limit at its far end: run R12's first build left
+# five pins over 320 ps on such routes (313 um of wire for 74 um between
+# the pins, 441 ps at its load). Routed again on their own, incrementally
+# among the finished routes, four such nets took 87 to 109 um and met the
+# limit. The nets of the pins still over the limit after the repairs are
+# routed again when their wire is longer than detour_ratio times the
+# half-perimeter of their pins.
+set detour_ratio 1.5
+
+proc detoured_slew_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [$block findITerm $name]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        if {$net eq "NULL" || $net in $nets || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        set length [expr {double([$wire getLength]) / $dbu}]
+        if {$length > $::detour_ratio * $span} {
+            puts [format "eco: %s over the slew limit on %s, %.1f um of wire for a span of %.1f um" $name \
+                [$net getName] $length $span]
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # Repair in rounds on the extracted wires
 # Only new and resized cells are legalized: every other cell is locked
 # around detailed_placement, so the routes of untouched nets stay valid.
@@ -269,6 +318,7 @@ for {set round 1} {$round <= $eco_rounds && [total $counts] > 0} {incr round} {
     }
     repair_timing -setup -setup_margin $setup_margin
     repair_hold_pins $routed_hold_margin
+    set detoured [detoured_slew_nets]
 
     # Legalize the changed cells only
     set locked {}
@@ -306,8 +356,9 @@ for {set round 1} {$round <= $eco_rounds && [total $counts] > 0} {incr round} {
     # The incremental global route hands the router only the nets that the
     # repairs changed. Destroying their whole wires first made the top's
     # detailed route crawl.
-    puts "eco: round $round: cells added $added, removed $removed, resized $resized, moved $moved"
+    puts "eco: round $round: cells added $added, removed $removed, resized $resized, moved $moved, nets routed again [llength $detoured]"
     global_route -start_incremental
+    destroy_wires $detoured
     global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
     route_touched $round
 
