@@ -177,14 +177,16 @@ estimate_parasitics -placement
 # buffers on it by more than sram_clock_disturbance against the tree as
 # built: on a net that spans an SRAM group, an SRAM buffer at the far side
 # lengthens the wire to every buffer there. In run R11 eight SRAM buffers
-# climbed onto one level-2 net of 362 um, its two buffers beyond the west
-# group came out 33 ps late at this stage and 66 ps late once routed, and
-# the registers behind them missed the ratio limit against the
-# partitions' clk_dfi registers. With the limit of run R12, the top's
-# clk_par leaf buffers' registers spread over 18.5 ps at this stage (R11:
-# 61 ps). Thirteen of the sixteen SRAMs then stay low on the tree, clocked
-# from 10.4 ps after to 1.1 ps before the registers (R11: 28 to 56 ps
-# before them), which costs hold buffers on their inputs.
+# climbed onto one level-2 net of 362 um. The registers behind its two
+# buffers beyond the west group came out 36 ps after the other leaves'
+# mean at this stage and 75 ps after it once routed, and they missed the
+# ratio limit against the partitions' clk_dfi registers. With the limit
+# of run R12, the latest registers behind the top's clk_par leaf buffers
+# lie within 18.5 ps of each other at this stage (R11: 50.3 ps, and
+# 88.2 ps once routed; SS with the late derate). Thirteen of the sixteen
+# SRAMs then stay low on the tree, clocked from 10.4 ps after to 1.1 ps
+# before the registers (R11: 28 to 56 ps before them), which costs hold
+# buffers on their inputs.
 set core_net [$db_block findNet [dict get $tree_nets clk_par_core]]
 set tree_inputs {}
 set pending_nets [list $core_net]
