@@ -29,11 +29,18 @@ set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_hold_repair 0
 set hold_margin 0
 set hold_buffers 25
-# On the extracted wires only misses are repaired. Repair on the global
-# routes leaves thousands of endpoints within a picosecond of their hold
-# requirement, so a margin of 1 ps there took 6,600 to 8,000 buffers for
-# 28 to 233 endpoints that missed, and 5 ps took 9,500 (run R9).
-set routed_hold_margin 0
+# On the extracted wires the ECO stage pads each endpoint under the margin
+# at its pin. Repair on the global routes leaves thousands of endpoints
+# within a picosecond of their hold requirement, and when the stage still
+# ran the layout tool's hold repair, a margin of 1 ps took 6,600 to 8,000
+# buffers for 28 to 233 endpoints that missed, and 5 ps took 9,500 (run
+# R9). Sign-off extracts the wires itself and read up to 8.5 ps less hold
+# slack at FF than this stage (run R12's release run: 6 endpoints missed
+# in func, worst -2.1 ps, and 14 in shift, worst -3.9 ps at
+# u_bank3.beat_data[50], +4.6 ps here, where sign-off put the capture tree
+# 5.4 ps later and the launching trunk 2.8 ps earlier). At 10 ps the stage pads a few dozen endpoints,
+# each with setup room to spare.
+set routed_hold_margin 10
 
 # The ECO stage repairs slew on the extracted wires. On R9's wires, crowded
 # by the noise repair's buffers, that raised the misses from 31 to 39 pins
