@@ -413,11 +413,12 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        R10's first global route it added 28,944 buffers, against 1,827
        without it. The top's route stage turns it off, and the class fell
        from 22,397 (R9) to 3,302.
-     - counts by class before and after in runs R9, R10 and R11. R11's
-       top holds 11,539 hold buffers (R10: 4,513), most on the
+     - counts by class before and after in runs R9, R10, R11 and R12.
+       R11's top held 11,539 hold buffers (R10: 4,513), most on the
        scheduler's response inputs, whose ``clk_par`` registers in the
-       fetcher sit about 100 ps after the domain's mean; the README lists
-       it as open.
+       fetcher sat about 100 ps after the domain's mean. R12's top, with
+       the SRAM clock buffers kept off the tree's nets, holds 10,452; the
+       README lists the count as open.
    * - CL-1
      - CR-4 first blamed the clock multiplexers. The flat shift arrivals
        span 523 to 611 ps at SS, which rules out a gap of 105 ps between the

@@ -109,7 +109,7 @@ that budget.
    ===========  ==============  ======================================
 
 Run R8 missed both shares on the earlier grids (partition 0.62 %, top 9.6 %
-on VDD and 25 % on VSS). The Sorachi-ECC README, section Release 1.0, gives the
+on VDD and 25 % on VSS). The Sorachi-ECC README, section Release candidate 1.1, gives the
 figures of the current grids.
 
 .. table:: Power at the workload
@@ -138,24 +138,23 @@ pin to every register of both levels. In scan shift ``scan_clk`` drives all
 three trees instead. A clock buffer sits at the ``clk_dfi`` pin, ahead of
 the clock multiplexer in ``clock_gen``.
 
-.. table:: Insertion delay to the registers (ps, nominal, flat timing of run R11)
+.. table:: Insertion delay to the registers (ps, nominal, flat timing of run R12)
 
    ==================  ===========  ===========  ===========  ============
    mode, corner        ``clk_dfi``  ``clk_par``  ``clk_reg``  ``scan_clk``
    ==================  ===========  ===========  ===========  ============
-   func, SS            543 to 575   560 to 643   553 to 558
-   func, FF            338 to 362   340 to 417   323 to 330
-   shift, SS                                                  527 to 637
-   shift, FF                                                  302 to 402
+   func, SS            544 to 580   566 to 593   554 to 558
+   func, FF            338 to 362   359 to 386   324 to 330
+   shift, SS                                                  528 to 587
+   shift, FF                                                  303 to 371
    cap at SS           600          715          715
    ==================  ===========  ===========  ===========  ============
 
 The caps are those of the specification, section Clock tree plan, which
-plans 550 ps at every register at SS. In run R11 every domain is within its
-cap. The top's ``clk_par`` registers of bank 1 spread over 83 ps, so that
-the worst pair between a ``clk_dfi`` and a ``clk_par`` register differs by
-101.5 ps at SS against the 100 ps that the specification allows (the
-Sorachi-ECC README, section Closed and open).
+plans 550 ps at every register at SS. In run R12 every domain is within its
+cap, and the worst pair between a ``clk_dfi`` and a ``clk_par`` register
+differs by 47.0 ps at SS and 41.0 ps at FF against the 100 ps that the
+specification allows.
 
 No clock or phase port leaves the block. The scheduler port runs on
 ``clk_par`` and the register port on ``clk_reg``, and your scheduler and
@@ -182,7 +181,7 @@ registers on average. For an output, the block's data is at the pin one
 budget before the next such edge. Your launching and capturing registers
 should therefore see the same edge at the same time as the block's registers,
 about 550 ps after it reaches the block's ``clk_dfi`` pin at SS by the plan
-(543 to 575 ps in run R11). Any amount by which your clock arrives later at a
+(544 to 580 ps in run R12). Any amount by which your clock arrives later at a
 launching register, or earlier at a capturing one, comes out of your budget.
 The minimum budget of 0 means that the block's outputs do not change before
 that reference edge and that your inputs must not change before it either.
@@ -237,7 +236,7 @@ set ``scan_mode`` and ``scan_en`` to 1, hold ``clk_dfi`` low and run
 ``scan_clk``. In the functional mode hold ``scan_clk`` low. The clock
 multiplexers are plain logic, so the idle clock must not toggle. The SRAMs
 are not written in shift. The flops hold arbitrary values afterwards, so
-apply all three resets before functional use. All 72 chains shift in run R11.
+apply all three resets before functional use. All 72 chains shift in run R12.
 
 Views
 =====
@@ -256,7 +255,7 @@ flat timing or a rebuild of the top.
    * - GDS
      - merged layout of both levels. The SRAMs have no layout in the kit and
        stay empty cells, so merge their layouts yourself.
-     - sign-off DRC and LVS of each level, in run R11's release run (the
+     - sign-off DRC and LVS of each level, in the sign-off runs of run R12 (the
        README gives the state of each level).
    * - LEF
      - abstract with the pins, the M9 supply straps and the obstructions
@@ -306,7 +305,7 @@ them (``u_clock_gen.u_par_buffer.u_buffer/Y`` and
 ``u_clock_gen.u_reg_buffer.u_buffer/Y``), or hold them to the interface's
 budgets.
 
-On the databases of run R11 every check above passes at both levels: the
+On the databases of run R12 every check above passes at both levels: the
 LEF and the SPEF at all three corners, the Liberty model's sampled arcs at
 all three corners (94, 84 and 84 arcs in the partition, 320, 308 and 308
 in the block, none outside 3 ps or 2 %), the constraints' slack in both

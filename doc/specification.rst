@@ -1045,7 +1045,7 @@ measures behind its clock pins. It times the trees on global routes for
 that, since the placement estimate made the M6 trunks 50 ps slower than
 routed (run R8).
 
-.. table:: Built trees at SS (ps, from the ``clk_dfi`` port, nominal, flat timing of runs R9 and R11)
+.. table:: Built trees at SS (ps, from the ``clk_dfi`` port, nominal, flat timing of runs R9, R11 and R12)
 
    ===========================================  ===========  ===========  ===========
    segment                                      ``clk_dfi``  ``clk_par``  ``clk_reg``
@@ -1058,21 +1058,29 @@ routed (run R8).
    partitions' registers, mean (R11)            553          583          none
    top's own registers, mean (R9)               549          567          577
    top's own registers, mean (R11)              563          581          not measured
+   top's own registers, mean (R12)              565          578          not measured
    registers, earliest to latest (R9)           543 to 579   553 to 581   573 to 581
    registers, earliest to latest (R11)          543 to 575   560 to 643   553 to 558
+   registers, earliest to latest (R12)          544 to 580   566 to 593   554 to 558
    cap                                          600          715          715
    skew within the domain (R9)                  46           30           9
    skew within the domain (R11)                 28           90           6
+   skew within the domain (R12)                 32           29           5
    ===========================================  ===========  ===========  ===========
 
-In run R11 the top's ``clk_par`` tree has one level-2 net that spans the
-west SRAM group (453 to 599 um) with 362 um of wire and drives five tree
-buffers and eight SRAM clock buffers. The stage from that net's driver
-through the tree buffer on the group's far side takes 145 ps at SS, about
-three times its neighbours', and it clocks bank 1's registers there. Those registers
-are the latest of the domain, 83 ps after bank 1's earliest, and the worst
-ratio-path pair, from partition 1's symbol port into bank 1, differs by
-101.5 ps against the 100 ps allowed.
+The SRAMs' clock pins join the top's register tree after it is built,
+each through a buffer of its own, which climbs the tree until the SRAM is
+clocked a little before the registers (end of this section). A climb stops
+below any tree net whose buffers it would delay by more than 3 ps. In run
+R11 the climbs had no such bound, and eight SRAM buffers joined one
+level-2 net of the ``clk_par`` tree that spans the west SRAM group
+(453 to 599 um, 362 um of wire). The stage from that net's driver through
+the tree buffer on the group's far side took 145 ps at SS, about three
+times its neighbours', and the worst ratio-path pair, from partition 1's
+symbol port into bank 1, differed by 101.5 ps against the 100 ps allowed.
+With the bound (run R12), thirteen of the sixteen SRAMs stay on level-4
+nets, the domain's skew is 29 ps, and the worst ratio-path pair differs by
+47.0 ps at SS and 41.0 ps at FF.
 
 The global routes did not give the trunks within the tolerance either.
 They put the ``clk_par`` pins 162 ps after the ``clk_dfi`` pins, so two
@@ -1114,7 +1122,8 @@ worst pair lies inside a partition, between a ``clk_dfi`` and a ``clk_par``
 register whose trunks and trees sit at opposite ends, and differs by
 4 x 25 = 100 ps. The divider and the balancing delay are both cell delays,
 so they scale together between SS and FF. SRAM clock pins hang a little early on the
-register tree, which saves hold buffers on their inputs. Only flat timing
+register tree, which saves hold buffers on their inputs, but on no tree net
+that their load would slow by more than 3 ps. Only flat timing
 shows these figures, so the project's own script measures insertion and
 ratio skew on the routed database of every partition and the top.
 
@@ -1261,13 +1270,13 @@ Sizes and power
    =========================  ==========================  ==========================
    ``DECODERS``, CQ_DEPTH     1, 3                        none
    instances                  38,064 at synthesis,        29,207 at synthesis,
-                              49,216 routed (R11)         63,267 routed (R11)
-   cell area                  8,316 um² routed (R11)      see the block's sign-off
+                              49,216 routed (R12)         61,685 routed (R12)
+   cell area                  8,316 um² routed (R12)      see the block's sign-off
                                                           run
-   SLVT instances             8.1 % routed (R11)          2.4 % routed, 7.3 % for
-                                                          the whole block (R11)
+   SLVT instances             8.1 % routed (R12)          1.6 % routed, 7.3 % for
+                                                          the whole block (R12)
    macro area                 none                        13,150 um²
-   power (workload)           20.5 mW (sign-off run R11)  see the block's sign-off
+   power (workload)           20.5 mW (sign-off run R12)  see the block's sign-off
                                                           run
    =========================  ==========================  ==========================
 
@@ -1279,12 +1288,13 @@ synthesizes to about 38,000 cells (37,860 at the RTL freeze), and its
 planned size is corrected to that. The function is unchanged. The
 partition's synthesis count moved to 38,064 when its port budgets changed
 (the derived budgets, section Timing budgets across the partition
-boundary). The top grows from 29,207 cells at synthesis to 63,267 routed
-(run R11; 56,759 in R10, 79,256 in R9 and 117,981 in R8): about 11,500
-hold buffers, 10,200 port buffers, 7,900 setup repair cells, 2,100
-buffers on long wires and the clock trees. Its hold buffers rose from
-4,500 in R10, most on the scheduler's response inputs, whose ``clk_par``
-registers in the fetcher sit about 100 ps after the domain's mean. The layout tool's repair against crosstalk noise on
+boundary). The top grows from 29,207 cells at synthesis to 61,685 routed
+(run R12; 63,267 in R11, 56,759 in R10, 79,256 in R9 and 117,981 in R8):
+about 10,500 hold buffers, 10,300 port buffers, 7,700 setup repair cells,
+1,800 buffers on long wires and the clock trees. Its hold buffers rose
+from 4,500 in R10 to 11,500 in R11, most on the scheduler's response
+inputs, whose ``clk_par`` registers in the fetcher sat about 100 ps after
+the domain's mean. The layout tool's repair against crosstalk noise on
 nets over and into the partitions is off at the top, because no sign-off
 limit asks for it: at R10's first global route it added 28,944 buffers,
 against 1,827 without it. At most 28 % of the
@@ -1360,6 +1370,25 @@ empty build folder, and 7c0db07 changes no input of the flow: it only
 takes out a pending row that the release run found empty. The whole
 sign-off runs of both levels were made at 7c0db07 on the release run's
 databases. The release keeps ``DECODERS`` = 1 and the RTL of commit
-4d33336. What is signed off, the figures against each target and the
-misses that stand are in the Sorachi-ECC README, sections Release 1.0
-and Closed and open.
+4d33336. Its flat timing missed the ratio-skew limit by 1.5 ps, which
+release candidate 1.1 meets.
+
+Release candidate 1.1
+=====================
+
+Release candidate 1.1 is commit 2be31e8 (run R12). It changes no RTL and no
+constraint. In the top's clock tree stage, the SRAMs' clock buffers stay
+off tree nets that they would slow by more than 3 ps (section Clock tree
+plan), which brings the worst ratio-path pair from 101.5 ps to 47.0 ps at
+SS. The ECO stage routes again the nets of slew misses whose wire runs
+far round their pins, and at the top it pads hold to a 10 ps margin,
+since sign-off's own extraction read up to 8.5 ps less hold slack than
+the flow. The partition's database comes from R12's release run, one
+``make signoff`` from a clean checkout of commit afcc557, and the top's
+from a rebuild at 2be31e8 that a clean checkout repeats byte for byte.
+The top's whole sign-off run there fails the levels check, so the block
+is not signed off in this candidate, and release 1.0 stays the last
+release with both levels signed off.
+What is signed off, the figures against each target and the misses that
+stand are in the Sorachi-ECC README, sections Release candidate 1.1 and Closed and
+open.

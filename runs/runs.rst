@@ -166,3 +166,15 @@ run that decided something.
      - 49,216; 63,267
      - 8,315.8; 8,066.9 (top's own cells, sign-off) with the partitions and SRAMs
      - ``r11_release.rst``
+   * - R12
+     - c3113f5 and 7406e5a (builds A and B; B's tree not committed), afcc557 (release run of both levels from a clean checkout), 2be31e8 (top rebuilt with a 10 ps hold margin; its whole sign-off run)
+     - both
+     - release run of afcc557: partition sign-off PASS, top sign-off failed hold at FF (20 endpoints) and was stopped; top rebuilt at 2be31e8: whole sign-off FAIL on levels only (28 passed); flat timing and own checks met
+     - +29.9 (partition, sign-off); +18.7 (top, sign-off); +16.8 flat
+     - 0 at both levels; 0 flat
+     - +4.9 (partition, FF); +2.2 (shift, FF) (top, sign-off); +2.4 flat (shift, FF)
+     - 0
+     - 0 at both levels
+     - 49,216; 61,685
+     - 8,315.8; 8,054.5 (top's own cells, sign-off) with the partitions and SRAMs
+     - ``r12_ratio.rst``
