@@ -375,7 +375,8 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        fails on a site without them. The edge rows hold no cells.
        The derivation is in the specification, section Power grid.
      - top sign-off ir, both rails (run R10: 1.86 % on VDD and 1.79 % on
-       VSS; run R11: 1.51 % and 1.59 %, against 2.4 %)
+       VSS; run R11: 1.51 % and 1.59 %; run R13: 1.51 % and 1.59 %, against
+       2.4 %)
    * - CR-4
      - The partition's shift constraints clocked ``clk_dfi`` and ``clk_par``
        at the same instant, while the top delays ``scan_clk`` into the

@@ -109,7 +109,7 @@ that budget.
    ===========  ==============  ======================================
 
 Run R8 missed both shares on the earlier grids (partition 0.62 %, top 9.6 %
-on VDD and 25 % on VSS). The Sorachi-ECC README, section Release candidate 1.1, gives the
+on VDD and 25 % on VSS). The Sorachi-ECC README, section Release 1.1, gives the
 figures of the current grids.
 
 .. table:: Power at the workload
@@ -117,14 +117,14 @@ figures of the current grids.
    ===============  =======  ================================================
    level            power    source
    ===============  =======  ================================================
-   ``subchannel``   20.5 mW  run R11, partition sign-off
-   ``sorachi_ecc``  243 mW   run R11, the block's sign-off power check at the
-                             workload (R10: 242 mW, the top's own 77.7 mW
-                             and eight partitions at 20.5 mW)
+   ``subchannel``   20.5 mW  run R13, partition sign-off
+   ``sorachi_ecc``  242 mW   run R13, the block's sign-off power check at the
+                             workload (the top's own 77.8 mW and eight
+                             partitions at 20.5 mW)
    ===============  =======  ================================================
 
-At 0.7 V the block's figure is 349 mA per rail (the specification, section
-Power grid). It is an estimate, because the SRAMs count with 4 mW for a
+At 0.7 V the block's figure is 346 mA per rail, within the 349 mA that the
+grid was sized for (the specification, section Power grid). It is an estimate, because the SRAMs count with 4 mW for a
 64x256 macro and 1 mW for a 64x28 macro and because the activity comes from
 a simulation without cell delays, which leaves glitches out.
 

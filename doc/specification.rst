@@ -1348,7 +1348,12 @@ clear after the reset that must follow a shift rewrites every tag word. The
 second drops the bank's guard on the second beat of a write entry: that beat
 can be missing in the lookup cycle only while the bank's own clk_par reset is
 already asserted, so the write is cleared anyway. Neither is listed as
-caught by any bench.
+caught by any bench. A bench check bound to the macros' pins catches
+both, but sign-off's design check refuses a bench that reaches inside the
+design. The partition's own control draw leaves three more survivors
+(run R13): the write encoder's ``beat_matches`` stuck at 1, a constant
+bit of the symbol port's ``store_next`` under reset, and the correction
+queue's ``prefer_expired`` stuck at 0. They have no stronger check yet.
 
 RTL freeze
 ==========
@@ -1371,24 +1376,20 @@ takes out a pending row that the release run found empty. The whole
 sign-off runs of both levels were made at 7c0db07 on the release run's
 databases. The release keeps ``DECODERS`` = 1 and the RTL of commit
 4d33336. Its flat timing missed the ratio-skew limit by 1.5 ps, which
-release candidate 1.1 meets.
+release 1.1 meets.
 
-Release candidate 1.1
-=====================
+Release 1.1
+===========
 
-Release candidate 1.1 is commit 2be31e8 (run R12). It changes no RTL and no
-constraint. In the top's clock tree stage, the SRAMs' clock buffers stay
-off tree nets that they would slow by more than 3 ps (section Clock tree
-plan), which brings the worst ratio-path pair from 101.5 ps to 47.0 ps at
-SS. The ECO stage routes again the nets of slew misses whose wire runs
-far round their pins, and at the top it pads hold to a 10 ps margin,
-since sign-off's own extraction read up to 8.5 ps less hold slack than
-the flow. The partition's database comes from R12's release run, one
-``make signoff`` from a clean checkout of commit afcc557, and the top's
-from a rebuild at 2be31e8 that a clean checkout repeats byte for byte.
-The top's whole sign-off run there fails the levels check, so the block
-is not signed off in this candidate, and release 1.0 stays the last
-release with both levels signed off.
-What is signed off, the figures against each target and the misses that
-stand are in the Sorachi-ECC README, sections Release candidate 1.1 and Closed and
-open.
+Release 1.1 changes no RTL and no constraint from release 1.0. In the
+top's clock tree stage, the SRAMs' clock buffers stay off tree nets that
+they would slow by more than 3 ps (section Clock tree plan), which brings
+the worst ratio-path pair from 101.5 ps to 47.0 ps at SS. The ECO stage
+routes again the nets of slew misses whose wire runs far round their
+pins, and at the top it pads hold to a 10 ps margin, since sign-off's own
+extraction read up to 8.5 ps less hold slack than the flow. Both levels
+are signed off in run R13, one ``make signoff`` from a clean checkout of
+commit 71c5132, whose flow inputs are those of commit 2be31e8 (run R12).
+What is signed off, the figures against each target and the weaknesses
+that stand are in the Sorachi-ECC README, sections Release 1.1 and Closed
+and open.

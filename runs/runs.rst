@@ -178,3 +178,15 @@ run that decided something.
      - 49,216; 61,685
      - 8,315.8; 8,054.5 (top's own cells, sign-off) with the partitions and SRAMs
      - ``r12_ratio.rst``
+   * - R13
+     - 71c5132 (release run of both levels from a clean checkout; no flow input changed from 2be31e8)
+     - both
+     - every stage by one make signoff; partition sign-off PASS (27); top sign-off PASS (29, levels included); flat timing, own checks and views met
+     - +29.9 (partition, sign-off); +18.7 (top, sign-off); +16.8 flat
+     - 0 at both levels; 0 flat
+     - +4.9 (partition, FF); +2.2 (shift, FF) (top, sign-off); +2.4 flat (shift, FF)
+     - 0
+     - 0 at both levels
+     - 49,216; 61,685
+     - 8,315.8; 8,054.5 (top's own cells, sign-off) with the partitions and SRAMs
+     - ``r13_release.rst``

@@ -14,7 +14,7 @@ sorachi_ecc,exceptions,10
 sorachi_ecc,hold_slack_ns,0.00223
 sorachi_ecc,max_delays_ns,0.6
 sorachi_ecc,period_ns,1
-sorachi_ecc,power_mw,77.8232
+sorachi_ecc,power_mw,242.026
 sorachi_ecc,setup_slack_ns,0.018731
 sorachi_ecc,synth_cells,29269
 sorachi_ecc,timed_endpoints,66446

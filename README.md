@@ -13,65 +13,60 @@ scheduler port and the register block. It is built in the ASAP7 kit at a
 
 ![Routed block, M1 to M7](doc/images/sorachi_ecc.png)
 
-The picture shows the routed block of release 1.1 (run R12; 1,135 x 156 um,
+The picture shows the routed block of release 1.1 (runs R12 and R13; 1,135 x 156 um,
 the eight partitions beside the centre's SRAMs and bank logic), with the M8
 and M9 supply mesh left out. A picture of the partition is in
 [doc/images/subchannel.png](doc/images/subchannel.png).
 
-## Release candidate 1.1
+## Release 1.1
 
-Release candidate 1.1 is commit 2be31e8, from run R12 in
-[runs/r12_ratio.rst](runs/r12_ratio.rst). Release 1.0 (commit 7c0db07, run
-R11) is the last release with both levels signed off; it missed the
-ratio-skew limit of flat timing by 1.5 ps. Candidate 1.1 meets that limit
-with 53 ps to spare, but its top is not signed off (below). The RTL is frozen at commit 4d33336 with
+Release 1.1 is signed off in run R13
+([runs/r13_release.rst](runs/r13_release.rst)): one `make signoff` from a
+clean checkout of commit 71c5132, beside the project's folder, with an empty
+build folder, built both levels to GDS and ran both whole sign-off runs
+and the project's own checks. That commit and the one that records R13
+differ only in documents and records, and 71c5132 changes no input of the
+flow from 2be31e8, the top of run R12
+([runs/r12_ratio.rst](runs/r12_ratio.rst)). Release 1.0 (commit 7c0db07,
+run R11) missed the ratio-skew limit of flat timing by 1.5 ps; release 1.1
+meets it with 53 ps to spare. The RTL is frozen at commit 4d33336 with
 `DECODERS` = 1 (the specification, section RTL freeze).
 
-- The partition's database comes from R12's release run: one
-  `make signoff` from a clean checkout of commit afcc557, beside the
-  project's folder, with an empty build folder. Its whole sign-off run
-  there ends `SIGNOFF PASS` (27 checks, lock included). No input of the
-  partition's flow changed after afcc557.
-- The top's sign-off in that release run failed hold at FF by up to
-  3.9 ps on 20 endpoints that the flow read as met, and was stopped.
-  Commit 2be31e8 makes the top's ECO stage pad hold to a 10 ps margin.
-  The top was rebuilt at 2be31e8 in the working build, whose databases
-  equalled the release run's byte for byte at afcc557, and the clean
-  checkout, moved on to 2be31e8, rebuilt the same final DEF. The top's
-  whole sign-off run at 2be31e8 ends `SIGNOFF FAIL` on one check, levels
-  (28 passed): the partition's own whole run on this GDS lies in the
-  release run's build folder, not in the one the top's run read. Run in
-  the clean checkout, where both are, `--only levels` passes, but no
-  whole run of the top has passed at 2be31e8, so the block is **not
-  signed off** in this candidate.
+- The partition's whole sign-off run ends `SIGNOFF PASS` (27 checks, lock
+  included).
+- The top's whole sign-off run ends `SIGNOFF PASS` (29 checks, lock and
+  levels included), with the partition's own run on the same GDS beside
+  it.
 - The project's own checks pass on these databases: flat timing in every
   mode and corner (setup, hold, insertion, skew and ratio pairs), scan
   shift through all 72 chains, the four-state reset runs, the bench on the
   routed netlists of both levels, the routed-database checks and the
   checked hand-off views of both levels.
+- The weaknesses that stand are under Closed and open below. One of them
+  is a bench run that fails with stimulus seeds other than sign-off's.
 
 The misses stand in [signoff/pending](signoff/pending) with their figures;
 [runs/runs.rst](runs/runs.rst) gives each run's commit.
 
 | target (specification's limit) | limit | measured | run |
 | --- | --- | --- | --- |
-| line-pair rate of the slowest partition | at least 32 GB/s | 32.00 GB/s (RTL, sign-off bench; routed netlists of both levels) | R12 |
-| clean read latency, last DFI beat to last host beat | at most 8 cycles | 5 cycles, also on the routed netlist of the block with its partitions | R12 |
-| corrected-pair interval times decoders | at most 16 | 16.0 x 1 | R12 |
+| line-pair rate of the slowest partition | at least 32 GB/s | 32.00 GB/s (RTL, sign-off bench; routed netlists of both levels) | R13 |
+| clean read latency, last DFI beat to last host beat | at most 8 cycles | 5 cycles, also on the routed netlist of the block with its partitions | R13 |
+| corrected-pair interval times decoders | at most 16 | 16.0 x 1 | R13 |
 | decoders per partition | 1 to 4 | 1; 3 and 4 fall short of the rate (pending) | RTL freeze, R1 |
-| partition setup at SS, hold at FF, 5% OCV | no negative slack | +29.9 ps (a lane, ftr2 to ftq2), +4.9 ps (sign-off, `SIGNOFF PASS`) | R12 sign-off |
-| top setup and hold, sign-off with the partitions' views | no negative slack | setup +18.7 ps (func, SS, host1_req_tag[6]), hold +2.2 ps (shift, FF) and +5.0 ps (func, FF); met in every mode and corner | R12 sign-off |
-| flat timing across the block, every mode and corner | no negative slack | setup +16.8 ps (func, SS), hold +2.4 ps (shift, FF): met everywhere | R12 flat timing |
-| clk_dfi insertion delay | at most 600 ps | 544.2 to 579.5 ps at SS | R12 flat timing |
-| divided clocks' insertion delay | at most 715 ps | 566.2 to 592.8 ps (clk_par), 553.9 to 557.8 ps (clk_reg) | R12 flat timing |
-| skew within each domain, block-wide | at most 100 ps | 31.9 (clk_dfi), 28.9 (clk_par), 4.9 ps (clk_reg) at SS | R12 flat timing |
-| skew at every clk_dfi to clk_par register pair | at most 100 ps | 47.0 ps worst of 10,221 pairs (SS), 41.0 ps (FF); R11: 101.5 ps | R12 flat timing |
-| partition and block outline | 13,900 and 177,200 um2 | 13,882.7 and 177,115.3 um2 | R12 |
-| partition utilization; plain channels | 52%; at most 12 um | 52% at the floorplan, 60.3% routed; 10.80 um | R12 |
-| SLVT share of instances | at most 28% | 8.1% partition, 1.6% top, 7.3% block | R12 |
-| static IR drop per rail | 0.6% partition, 2.4% top | 0.28% partition; 1.50% (VDD, 10.5 mV) and 1.58% (VSS, 11.1 mV) top | R12 sign-off |
-| DRC and LVS | clean | clean at both levels: DRC, LVS and routing (the top's DRC on its sampled windows) | R12 sign-off |
-| coverage, mutants | 90% lines and branches; sign-off's bars | block bench: 94.5% lines, 98.1% branches, 96.7% of mutants killed; partition: 91.5%, 97.9%, 100% | R12 sign-off |
+| partition setup at SS, hold at FF, 5% OCV | no negative slack | +29.9 ps (a lane, ftr2 to ftq2), +4.9 ps (sign-off, `SIGNOFF PASS`) | R13 sign-off |
+| top setup and hold, sign-off with the partitions' views | no negative slack | setup +18.7 ps (func, SS, host1_req_tag[6]), hold +2.2 ps (shift, FF) and +5.0 ps (func, FF); met in every mode and corner | R13 sign-off |
+| flat timing across the block, every mode and corner | no negative slack | setup +16.8 ps (func, SS), hold +2.4 ps (shift, FF): met everywhere | R13 flat timing |
+| clk_dfi insertion delay | at most 600 ps | 544.2 to 579.5 ps at SS | R13 flat timing |
+| divided clocks' insertion delay | at most 715 ps | 566.2 to 592.8 ps (clk_par), 553.9 to 557.8 ps (clk_reg) | R13 flat timing |
+| skew within each domain, block-wide | at most 100 ps | 31.9 (clk_dfi), 28.9 (clk_par), 4.9 ps (clk_reg) at SS | R13 flat timing |
+| skew at every clk_dfi to clk_par register pair | at most 100 ps | 47.0 ps worst of 10,221 pairs (SS), 41.0 ps (FF); R11: 101.5 ps | R13 flat timing |
+| partition and block outline | 13,900 and 177,200 um2 | 13,882.7 and 177,115.3 um2 | R13 |
+| partition utilization; plain channels | 52%; at most 12 um | 52% at the floorplan, 60.3% routed; 10.80 um | R13 |
+| SLVT share of instances | at most 28% | 8.1% partition, 1.6% top, 7.3% block | R13 |
+| static IR drop per rail | 0.6% partition, 2.4% top | 0.28% partition; 1.51% (VDD, 10.6 mV) and 1.59% (VSS, 11.2 mV) top | R13 sign-off |
+| DRC and LVS | clean | clean at both levels: DRC, LVS and routing (the top's DRC on its sampled windows) | R13 sign-off |
+| coverage, mutants | 90% lines and branches; sign-off's bars | block bench: 94.5% lines, 98.1% branches, mutants 29 of 30 and 19 of 20 (control) caught; partition: 91.5%, 97.9%, 30 of 30 and 17 of 20 (control) | R13 sign-off |
 
 ## Closed and open
 
@@ -87,9 +82,9 @@ Closed:
   routed database and GDS, built by one `make signoff` from a clean
   checkout; scan shift through all 72 chains and the four-state reset run
   pass.
-- The partition's whole sign-off run ends `SIGNOFF PASS` (27 checks) in
-  the release run; the top's whole run at 2be31e8 passes every check but
-  levels (see Release candidate 1.1).
+- Both levels are signed off: their whole sign-off runs end `SIGNOFF PASS`
+  (27 checks for the partition, 29 for the top) in run R13, on databases
+  that one `make signoff` rebuilt from a clean checkout.
 - Ratio skew: the worst clk_dfi to clk_par register pair differs by
   47.0 ps at SS and 41.0 ps at FF against 100 ps (R11: 101.5 ps). The
   SRAMs' clock buffers no longer climb onto the top's clk_par tree nets
@@ -120,16 +115,27 @@ Closed:
 
 Open, each with its reason:
 
-- The top's whole sign-off run at 2be31e8 fails levels only, since the
-  partition's own run on the same GDS is in another build folder; a whole
-  top run beside the partition's is the next step.
+- The bench's `rst_dfi` run (a `clk_dfi` reset in mid-traffic) passes
+  with the stimulus seed that sign-off uses, but fails with 5 of 60 other
+  seeds of its random stimulus, each time on the first read of pair 64
+  after the reset (for example `decodable pair 64 answered uncorrectable
+  without an entry error`). The cause is not yet known, so the clk_dfi
+  reset's behaviour in mid-traffic is not verified.
 - Crosstalk noise is not analysed: sign-off has no noise check, and the
   layout tool's repair against it is off at the top (it added 28,944
   buffers and overflowed the router in run R10).
 - `DECODERS` = 3 and 4 cannot sustain the correction rate, since the
   3-bit slot number caps the queue at 8 slots (run R1).
-- Two mutants survive that no legal stimulus at the block's ports can show
-  (the specification, section Verification).
+- Five mutants survive, within sign-off's bars: two at the block (the
+  tag macro's enable held open in scan mode, and the bank's guard on the
+  second beat of a write entry), which change only what is written into a
+  macro and which no check at the block's ports can show (the
+  specification, section Verification), and three in the partition's
+  control draw (the write encoder's `beat_matches` stuck at 1, a constant
+  of the symbol port's `store_next` under reset, and the correction
+  queue's `prefer_expired` stuck at 0), which have no better test yet. A
+  bench check on the macros' pins caught the block's two, but sign-off
+  does not let a bench reach inside the design.
 - The top holds 61,685 cells routed against a plan of 16,000 to 28,000 of
   its own: 10,510 hold buffers, 10,254 port buffers, 7,704 setup repair
   cells and 1,754 long-wire buffers (R11: 63,267 cells, 11,539 hold
@@ -137,8 +143,8 @@ Open, each with its reason:
   hold buffers go to the banks' request registers (3,822), the data
   SRAMs' inputs (2,044), the banks' registers behind the partitions'
   symbol ports (2,012) and the fetcher's response registers (1,169). The
-  synthesized netlist (29,207 cells) is within the size check.
-- The worst slew at the top is 307.8 ps against 320 ps, on a wire across
+  synthesized netlist (29,269 cells, R13 sign-off) is within the size check.
+- The worst slew at the top is 306.3 ps against 320 ps, on a wire across
   the west SRAM group, so little room is left there for a change that
   moves those routes.
 
