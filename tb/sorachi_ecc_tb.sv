@@ -927,8 +927,14 @@ module sorachi_ecc_tb;
     #(half_period / 2) rst_dfi_n = 0;
     $display("cycle %0d: rst_dfi_n asserted", cycle);
     wait_cycles(8);
-    for (int n = 0; n < PARTS; n++)
-      directed[n].push_front(make_op(n % 2 == 1 ? KIND_WRITE : KIND_READ, n % 2 == 1 ? 50 : 100, MISUSE_NONE, 1));
+    for (int n = 0; n < PARTS; n++) begin
+      int unsigned addr;
+      addr = n % 2 == 1 ? 50 : 100;
+      // Skip pairs whose unacknowledged write the reset lost, which are read only after their rewrite
+      while (n % 2 == 0 && poisoned.exists(key(n, addr)))
+        addr++;
+      directed[n].push_front(make_op(n % 2 == 1 ? KIND_WRITE : KIND_READ, addr, MISUSE_NONE, 1));
+    end
     wait_cycles(20);
     @(negedge clk_dfi);
     #(half_period / 2) rst_dfi_n = 1;

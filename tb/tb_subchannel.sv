@@ -732,6 +732,13 @@ module tb_subchannel
     if (!host_req_ready)
       return;
 
+    // Flag a read of a pair whose write the clk_dfi reset lost and that is not yet rewritten
+    if (pending_op.kind == KIND_READ)
+      foreach (rewrites[i])
+        if (rewrites[i].addr == pending_op.addr)
+          error($sformatf("subchannel %0d: read of pair %0h before the rewrite of its lost write", index,
+                          pending_op.addr));
+
     // Transfer
     if (pending_op.kind == KIND_READ || pending_op.kind == KIND_PAGE_READ) begin
       read_t record;
