@@ -283,8 +283,9 @@ Model checking.
      - None beyond a queue of four answers per partition. A fifth answer
        is lost but still counted as a protocol error. Correct use expires
        no descriptor.
-     - ``+test=misuse`` for single expiries. The loss of a fifth answer is
-       not exercised.
+     - ``+test=misuse`` for single expiries, and for two expired answers
+       held by ``host_rsp_ready`` beside two queued pairs. The loss of a
+       fifth answer is not exercised.
    * - IR-7
      - A data write's entry was queued at w+2, the bank issued its lookup
        only once beat 1 was in, and a bank acknowledgement always passed

@@ -1350,10 +1350,31 @@ can be missing in the lookup cycle only while the bank's own clk_par reset is
 already asserted, so the write is cleared anyway. Neither is listed as
 caught by any bench. A bench check bound to the macros' pins catches
 both, but sign-off's design check refuses a bench that reaches inside the
-design. The partition's own control draw leaves three more survivors
-(run R13): the write encoder's ``beat_matches`` stuck at 1, a constant
-bit of the symbol port's ``store_next`` under reset, and the correction
-queue's ``prefer_expired`` stuck at 0. They have no stronger check yet.
+design.
+
+The partition's own control draw left three more survivors in run R13. Two
+of them now fail the ``+test=misuse`` run. The write encoder's
+``beat_matches`` stuck at 1 lets a write transfer of another kind, tag or
+address continue the open write, so the run follows two beats of a write at
+once with the first beat of another write, once to the same pair and once as
+an ECC-page write, and expects each cut write to be dropped and counted. The
+correction queue's ``prefer_expired`` stuck at 0 sends every waiting queued
+pair before any expired answer, so the run holds ``host_rsp_ready`` low
+until two queued pairs and two expired answers wait together, and the bench
+expects an expired answer that waits when a queued pair's response ends to
+go next.
+
+The third survivor resets the symbol port's ``store_next`` to 2 instead of
+0. The port addresses its ring of four write entries only relative to
+``store_next``, so every ``clk_dfi`` reset starts the ring two places
+further round, the same at each reset, and every acknowledgement, entry beat
+and counter is unchanged. Only ``host_wack_tag`` in a cycle without
+``host_wack_valid`` differs. With no write stored it shows the tag register
+of the entry at ``store_next``, which holds its power-on value until four
+write entries have been stored, and the mutant shows entry 2's instead of
+entry 0's. The interface gives the tag no meaning without its valid, and
+from a start of all zeros or all ones nothing differs, so no check at the
+ports can show this mutant. It is not listed as caught by any bench.
 
 RTL freeze
 ==========

@@ -872,8 +872,10 @@ module sorachi_ecc_tb;
     final_checks(0);
   endtask
 
-  // Controller misuse: missing descriptor, DFI data off the lead, broken write, write over credit
+  // Controller misuse: missing descriptor, DFI data off the lead, broken and cut writes, held answers, over credit
   task automatic test_misuse();
+    int turns;
+
     push_op(0, KIND_READ, 1);
     push_op(0, KIND_READ, 2, MISUSE_NO_DESCRIPTOR);
     push_op(0, KIND_READ, 3);
@@ -893,9 +895,42 @@ module sorachi_ecc_tb;
     push_op(5, KIND_READ, 11);
     push_op(6, KIND_PAGE_READ, SPARE_BASE + 1, MISUSE_LATE_DATA);
     push_op(6, KIND_PAGE_READ, SPARE_BASE + 2);
+
+    // Cut writes after two beats by a write to the same pair and by an ECC-page write
+    push_op(7, KIND_WRITE, 12, MISUSE_CUT_WRITE);
+    push_op(7, KIND_WRITE, 12);
+    push_op(7, KIND_WRITE, 13, MISUSE_CUT_WRITE);
+    push_op(7, KIND_PAGE_WRITE, SPARE_BASE + 3);
+    push_op(7, KIND_READ, 12);
+    push_op(7, KIND_READ, 13);
     traffic_all(50, 10, 0, 30, 32, 63, 0);
     wait_cycles(250);
     drain("misuse");
+
+    // Hold out-of-slot beats until two queued pairs and two expired answers wait together
+    $display("cycle %0d: queued pairs and expired answers held together", cycle);
+    for (int n = 0; n < PARTS; n++) begin
+      add_failure(n, 14, 15, n % 5, 1, 8'h00);
+      traffic[n].rsp_stall_pct = 100;
+      push_op(n, KIND_READ, 14);
+      push_op(n, KIND_READ, 15);
+      push_op(n, KIND_READ, 16, MISUSE_LATE_DATA);
+      push_op(n, KIND_READ, 17, MISUSE_LATE_DATA);
+    end
+    wait_cycles(200);
+    for (int n = 0; n < PARTS; n++)
+      traffic[n].rsp_stall_pct = 0;
+    drain("held answers");
+    clear_failures();
+
+    // Require an expired answer due right after a queued pair's response on every subchannel
+    turns = 0;
+    for (int n = 0; n < PARTS; n++) begin
+      if (expired_turns[n] == 0)
+        error($sformatf("subchannel %0d: no expired answer waited at the end of a queued pair's response", n));
+      turns += expired_turns[n];
+    end
+    $display("cycle %0d: %0d expired answers due right after a queued pair's response", cycle, turns);
 
     // Block bank 3 behind a held fetch, spend the credits, then write once more
     $display("cycle %0d: write over credit", cycle);

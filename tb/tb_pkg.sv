@@ -37,6 +37,7 @@ package tb_pkg;
   localparam int MISUSE_SHORT_RUN = 4;
   localparam int MISUSE_BROKEN_WRITE = 5;
   localparam int MISUSE_OVER_CREDIT = 6;
+  localparam int MISUSE_CUT_WRITE = 7;
 
   typedef logic [3:0][319:0] dfi_pair_t;
   typedef logic [3:0][255:0] host_pair_t;
@@ -133,6 +134,7 @@ package tb_pkg;
   longint ack_latency_sum;
   int ack_count;
   int max_deferred_outstanding [PARTS];
+  int expired_turns [PARTS] = '{default: 0};
 
   // Pair whose events are printed
   longint unsigned traced_key = '1;

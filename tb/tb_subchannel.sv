@@ -119,6 +119,9 @@ module tb_subchannel
   int completion_cycles [$];
   int held_tag = -1;
   bit slot_error_tag [256];
+  bit write_cut = 0;
+  bit late_after_queued = 0;
+  int late_taken = 0;
 
   // Start as if a reset had just been cleared, so power-on is checked like any other reset
   bit in_reset = 1;
@@ -242,7 +245,8 @@ module tb_subchannel
     write_op = op;
     write_tag = tag;
     encode_pair(op.data, write_pair, write_entry);
-    if (op.kind == KIND_WRITE && op.misuse != MISUSE_BROKEN_WRITE) begin
+    write_cut = 0;
+    if (op.kind == KIND_WRITE && op.misuse != MISUSE_BROKEN_WRITE && op.misuse != MISUSE_CUT_WRITE) begin
       if (op.misuse == MISUSE_OVER_CREDIT) begin
         tag_dead[tag] = 1;
         protocol_event();
@@ -325,6 +329,7 @@ module tb_subchannel
     for (int tag = 0; tag < 256; tag++)
       tag_used[tag] = 0;
     held_tag = -1;
+    late_after_queued = 0;
     credits = 4;
     for (int c = 0; c < 6; c++)
       expected_count[index][c] = 0;
@@ -477,6 +482,15 @@ module tb_subchannel
 
     // Choose the outcome on the first beat
     if (!item.chosen) begin
+      // Expect an expired answer that waited at the end of a queued pair's response to go next
+      // An expired tag joins the waiting answers two cycles after its descriptor's age reaches the lead.
+      if (late_after_queued && expiries.size() > 0 && expiries[0].not_before + 2 < late_taken) begin
+        expired_turns[index]++;
+        if (from_corrections)
+          error($sformatf("%s: second queued pair in a row while expired tag %0d waited from cycle %0d", name,
+                          expiries[0].tag, expiries[0].not_before + 2));
+      end
+      late_after_queued = from_corrections;
       item.chosen = 1;
       item.status = host_rsp_status;
       if (item.expired) begin
@@ -525,6 +539,7 @@ module tb_subchannel
       held_tag = -1;
       item.beat++;
       if (item.beat == 4) begin
+        late_taken = cycle;
         slot_error_tag[item.tag] = 0;
         if (item.status == STATUS_CORRECTED) begin
           count_event(index, COUNT_CORRECTED);
@@ -648,6 +663,13 @@ module tb_subchannel
     host_req_addr = 0;
     host_req_data = 0;
 
+    // Cut the write after two beats with the first beat of the next request
+    if (write_active && write_op.misuse == MISUSE_CUT_WRITE && write_beat == 2 && host_req_ready) begin
+      write_active = 0;
+      tag_used[write_tag] = 0;
+      write_cut = 1;
+    end
+
     // Continue a write
     if (write_active) begin
       if (!host_req_ready) begin
@@ -768,7 +790,7 @@ module tb_subchannel
     end else begin
       start_write(pending_op, pending_tag);
       write_beat = 1;
-      if (pending_op.misuse == MISUSE_BROKEN_WRITE)
+      if (pending_op.misuse == MISUSE_BROKEN_WRITE || pending_op.misuse == MISUSE_CUT_WRITE)
         protocol_event();
     end
     op_pending = 0;
@@ -866,6 +888,10 @@ module tb_subchannel
       if (credits > 4)
         error($sformatf("subchannel %0d: more than four write credits returned", index));
       drive_request();
+      if (write_cut) begin
+        error($sformatf("subchannel %0d: no write transfer in the cycle that cuts a write", index));
+        write_cut = 0;
+      end
       drive_read_data();
       if (cycle % 256 == 0)
         check_timeouts();
