@@ -107,17 +107,80 @@ Found beside the run
 
 - Mutants: the partition's run has three survivors in its control draw
   (17 of 20 caught against a bar of 14), not only the block's two that
-  the specification names. They are ``beat_matches`` of the write encoder
+  the specification named. They are ``beat_matches`` of the write encoder
   stuck at 1, a constant bit of the symbol port's ``store_next`` under
-  reset, and ``prefer_expired`` of the correction queue stuck at 0.
+  reset, and ``prefer_expired`` of the correction queue stuck at 0. The
+  misuse run now cuts writes by another write and holds queued pairs and
+  expired answers together, which catches the first and the third
+  (partition control draw 19 of 20 in ``--only bench,coverage,mutants``
+  runs, the block's catches unchanged). The second only turns the write
+  store's ring, which no port shows (the specification, section
+  Verification).
 - A bench check on the macros' ``ce_in`` pins, bound into the SRAM
   models, catches both of the block's survivors. Sign-off's design check
   rejects it, since a bench may not reach inside the design, so it was
   not kept.
-- The bench's ``rst_dfi`` run passes with the stimulus seed that sign-off
-  uses, but with other seeds of the bench's random stimulus it fails on
-  the first read of pair 64 after the reset: 5 of 60 seeds (7, 30, 32, 37
-  and 57). The cause is not yet known.
+- The bench's ``rst_dfi`` run passed with the stimulus seed that
+  sign-off uses, but failed with 5 of 60 other seeds of the bench's
+  random stimulus, on the first read of pair 0x64 after the reset. The
+  fault was the bench's. The run holds a read of pair 0x64 over the
+  reset and sent it in the first ready cycle, ahead of the rewrite of
+  that pair's unacknowledged write, which the integration notes forbid
+  (the specification's model case M9). On the failing seeds the reset
+  had torn that write: with seed 7 in partition 6 the new data reached
+  the DRAM while the entry never reached bank 6, busy with a fill, and
+  the model predicted the correction from the new entry. The RTL did
+  what the interface states for a ``clk_dfi`` reset.
+
+  Commit 039705e moves the held read to the next pair without a lost
+  write and makes the host driver flag a read of a pair whose rewrite is
+  still queued. With the test unchanged, that check fired on exactly the
+  five failing seeds. With both, ``rst_dfi`` passes all 60 seeds, and
+  the other eleven runs pass seeds 1 to 40.
+
+Sign-off again after the bench changes
+--------------------------------------
+
+Commits 039705e (the ``rst_dfi`` fault above) and 4842b7f (the two
+mutants) change only the bench and the documents, so the databases of the
+release run stand. Both whole sign-off runs were made again at 4842b7f in
+the same build folder, the top's with ``-j 8`` and the partition's with
+``-j 4`` once the top's mutants step had passed, to save time. A first try at 039705e,
+with both runs side by side beside two ``--only`` runs of the mutants,
+ran out of memory and the kernel stopped the top's run; the partition's
+run of that try passed (27 checks).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2039 s
+           note: survivor 99 (control): rtl/sc_symbol_port.sv:269: bit 1 of a constant inverted in 'if (reset) begin', in the logic of u_symbol_port.store_next (Yosys's $mux, pin B, bit 1 of 2)
+   SIGNOFF PASS subchannel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's run passed every check but levels, with the same figures as at
+71c5132 except power:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 5178 s
+   PASS  routing      5 of 5 items passed, 5575 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail subchannel: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL sorachi_ecc (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's run on the same GDS (SHA-256 ``ba2b6d6ff502518745f6...``)
+had ended with ``SIGNOFF PASS`` about 43 minutes before the top's levels check,
+but after the top's run had started. The top's run takes the partition's
+run as it finds it when it starts: its power check, too, counted the
+partition at its Liberty value (77.8 mW for the block) instead of its own
+run's 20.53 mW. That run was then the one of commit 039705e, whose bench
+differs. Started after the partition's run had ended, ``signoff run
+--only levels`` passes (29 s). The runs must therefore follow each other,
+as ``make signoff`` orders them, and the top's whole run was started again
+at 4842b7f.
+
+The bench on the routed netlists of both levels (``make gate-sim-subchannel
+gate-sim-sorachi_ecc``) passes its twelve runs at 4842b7f. The other own
+checks do not read the bench and were not repeated.
 
 Not run
 -------

@@ -179,9 +179,9 @@ run that decided something.
      - 8,315.8; 8,054.5 (top's own cells, sign-off) with the partitions and SRAMs
      - ``r12_ratio.rst``
    * - R13
-     - 71c5132 (release run of both levels from a clean checkout; no flow input changed from 2be31e8)
+     - 71c5132 (release run of both levels from a clean checkout; no flow input changed from 2be31e8), 4842b7f (bench changes; both sign-off runs again on the same databases)
      - both
-     - every stage by one make signoff; partition sign-off PASS (27); top sign-off PASS (29, levels included); flat timing, own checks and views met
+     - every stage by one make signoff; partition sign-off PASS (27); top sign-off PASS (29, levels included); flat timing, own checks and views met; at 4842b7f partition PASS, top FAIL on levels only (started before the partition's run ended)
      - +29.9 (partition, sign-off); +18.7 (top, sign-off); +16.8 flat
      - 0 at both levels; 0 flat
      - +4.9 (partition, FF); +2.2 (shift, FF) (top, sign-off); +2.4 flat (shift, FF)
