@@ -178,6 +178,20 @@ differs. Started after the partition's run had ended, ``signoff run
 as ``make signoff`` orders them, and the top's whole run was started again
 at 4842b7f.
 
+The top's whole run at 4842b7f, started after the partition's had ended:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1288 s
+   PASS  drc          3 of 3 items passed, 2960 s
+   PASS  ir           2 of 2 items passed, 5056 s
+   PASS  routing      5 of 5 items passed, 5740 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sorachi_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of the run at 71c5132, power included (242.0 mW
+for the block).
+
 The bench on the routed netlists of both levels (``make gate-sim-subchannel
 gate-sim-sorachi_ecc``) passes its twelve runs at 4842b7f. The other own
 checks do not read the bench and were not repeated.

@@ -181,7 +181,7 @@ run that decided something.
    * - R13
      - 71c5132 (release run of both levels from a clean checkout; no flow input changed from 2be31e8), 4842b7f (bench changes; both sign-off runs again on the same databases)
      - both
-     - every stage by one make signoff; partition sign-off PASS (27); top sign-off PASS (29, levels included); flat timing, own checks and views met; at 4842b7f partition PASS, top FAIL on levels only (started before the partition's run ended)
+     - every stage by one make signoff; partition sign-off PASS (27); top sign-off PASS (29, levels included); flat timing, own checks and views met; at 4842b7f partition PASS, top PASS (a first top run, started before the partition's ended, failed levels only)
      - +29.9 (partition, sign-off); +18.7 (top, sign-off); +16.8 flat
      - 0 at both levels; 0 flat
      - +4.9 (partition, FF); +2.2 (shift, FF) (top, sign-off); +2.4 flat (shift, FF)

@@ -37,11 +37,9 @@ release 1.1 meets it with 53 ps to spare. The RTL is frozen at commit
 - The partition's whole sign-off run ends `SIGNOFF PASS` (27 checks, lock
   included), at 71c5132 and again at 4842b7f.
 - The top's whole sign-off run ends `SIGNOFF PASS` (29 checks, lock and
-  levels included) at 71c5132, with the partition's own run on the same
-  GDS beside it. Its run at 4842b7f passed 28 checks and failed levels,
-  since it was started before the partition's run at 4842b7f had ended;
-  `--only levels` passes once that run is in place. A whole run of the top
-  at 4842b7f, after the partition's, is the next step.
+  levels included), at 71c5132 and again at 4842b7f, each after the
+  partition's own run on the same GDS. A first run at 4842b7f, started
+  before the partition's had ended, failed levels alone.
 - The project's own checks pass on these databases: flat timing in every
   mode and corner (setup, hold, insertion, skew and ratio pairs), scan
   shift through all 72 chains, the four-state reset runs, the bench on the
