@@ -4,6 +4,8 @@ module reg_block (
   input  logic             clk_dfi,
   input  logic             clk_reg,
   input  logic             reset,
+  input  logic             reset_dfi_reg,
+  input  logic             reset_par_reg,
   input  logic             clk_par,
   input  logic             reset_par,
   input  logic             reg_req,
@@ -46,10 +48,12 @@ module reg_block (
   logic [2:0]  partition;
   logic [31:0] counter_value;
   logic [31:0] read_value;
+  logic        reset_all;
   logic        dirty_held;
   logic        dirty_previous;
   logic        par_reset_previous;
-  logic [1:0]  dirty_lost_event;
+  logic        loss_toggle;
+  logic        loss_seen;
   logic [7:0][15:0] stat_corrected_q;
   logic [7:0][15:0] stat_uncorrectable_q;
   logic [7:0][15:0] stat_retry_q;
@@ -77,43 +81,61 @@ module reg_block (
     end
   end
 
+  // All three domains in reset at once, as at power-on
+  // A clk_reg reset alone or with a clk_par reset keeps the read lead and
+  // dirty_lost, which the partitions and the controller rely on.
+  assign reset_all = reset & reset_dfi_reg & reset_par_reg;
+
   // Update control and pulses
+  // A request held across a clk_reg reset is served after it ends.
+  always_ff @(posedge clk_reg) begin
+    if (reset_all) begin
+      cfg_read_lead <= READ_LEAD_RESET;
+    end else if (write_control & ~reset) begin
+      cfg_read_lead <= lead_written;
+    end
+  end
+
   always_ff @(posedge clk_reg) begin
     if (reset) begin
-      cfg_read_lead <= READ_LEAD_RESET;
       flush_start <= 1'b0;
       cfg_stat_clear <= 1'b0;
     end else begin
-      if (write_control) begin
-        cfg_read_lead <= lead_written;
-      end
       flush_start <= write_control & reg_wdata[8];
       cfg_stat_clear <= write_stat_clear & reg_wdata[0];
     end
   end
 
   // Catch a clk_par reset that starts while dirty entries are held
-  // These flops have no reset, because they must see the clk_par reset begin.
-  // The dirty flags clear at the first edge of that reset, so their values
-  // from the cycle before and the cycle of its start are used.
+  // These flops have no clk_par reset, because they must see that reset
+  // begin. The dirty flags clear at its first edge, so their values from
+  // the cycle before and the cycle of its start are used. Each loss turns
+  // loss_toggle, a level that the next clk_reg edge sees whatever the two
+  // dividers' phase.
   assign dirty_held = (|bank_dirty_present) | (|bank_writeback_pending);
 
   always_ff @(posedge clk_par) begin
     par_reset_previous <= reset_par;
     dirty_previous <= dirty_held;
-    dirty_lost_event[0] <= reset_par & ~par_reset_previous & (dirty_previous | dirty_held);
-    dirty_lost_event[1] <= dirty_lost_event[0];
+    if (reset_all) begin
+      loss_toggle <= 1'b0;
+    end else if (reset_par & ~par_reset_previous & (dirty_previous | dirty_held)) begin
+      loss_toggle <= ~loss_toggle;
+    end
   end
 
   // Hold dirty_lost until it is written with 1
-  // The event lasts two clk_par cycles, so exactly one clk_reg edge sees it.
   always_ff @(posedge clk_reg) begin
-    if (reset) begin
+    if (reset_all) begin
+      loss_seen <= 1'b0;
       dirty_lost <= 1'b0;
-    end else if (|dirty_lost_event) begin
-      dirty_lost <= 1'b1;
-    end else if (write_status & reg_wdata[0]) begin
-      dirty_lost <= 1'b0;
+    end else begin
+      loss_seen <= loss_toggle;
+      if (loss_toggle != loss_seen) begin
+        dirty_lost <= 1'b1;
+      end else if (write_status & ~reset & reg_wdata[0]) begin
+        dirty_lost <= 1'b0;
+      end
     end
   end
 

@@ -173,6 +173,8 @@ module sorachi_ecc (
   logic                     clk_reg;
   logic                     reset_par;
   logic                     reset_reg;
+  logic                     reset_dfi_reg;
+  logic                     reset_par_reg;
 
   // Check-symbol bundles at each partition's inner edge (slot 0 own, 1 to 3 lanes)
   logic [7:0][3:0]          inner_reset;
@@ -277,6 +279,20 @@ module sorachi_ecc (
     .clk   (clk_reg),
     .rst_n (rst_reg_n),
     .reset (reset_reg)
+  );
+
+  // The other two resets as the register block sees them, so that it can
+  // tell a reset of all three domains (power-on) from a clk_reg reset
+  reset_sync u_reset_sync_reg_dfi (
+    .clk   (clk_reg),
+    .rst_n (rst_dfi_n),
+    .reset (reset_dfi_reg)
+  );
+
+  reset_sync u_reset_sync_reg_par (
+    .clk   (clk_reg),
+    .rst_n (rst_par_n),
+    .reset (reset_par_reg)
   );
 
   // Partitions
@@ -1658,6 +1674,8 @@ module sorachi_ecc (
     .clk_dfi                (clk_dfi_tree),
     .clk_reg                (clk_reg),
     .reset                  (reset_reg),
+    .reset_dfi_reg          (reset_dfi_reg),
+    .reset_par_reg          (reset_par_reg),
     .clk_par                (clk_par),
     .reset_par              (reset_par),
     .reg_req                (reg_req),

@@ -46,9 +46,9 @@ reason = "each partition synchronizes its resets itself, which its own sign-off 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_par_n", "rst_reg_n"]
+from = ["rst_dfi_n", "rst_par_n", "rst_reg_n"]
 modes = ["func"]
-reason = "the top's own synchronizers of its clk_par and clk_reg resets"
+reason = "the top's own synchronizers: its clk_par and clk_reg resets, and the clk_dfi and clk_par resets as the register block sees them on clk_reg"
 
 [[crossing]]
 scheme = "other"
@@ -59,7 +59,7 @@ reason = "the partitions' own synchronizers in scan shift, checked by the partit
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_par_n", "rst_reg_n"]
+from = ["rst_dfi_n", "rst_par_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "the same reset inputs in scan shift, where scan_clk clocks each domain's synchronizer"
 
