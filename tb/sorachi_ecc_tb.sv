@@ -502,10 +502,23 @@ module sorachi_ecc_tb;
     end
   endtask
 
+  // Forget the pairs whose writes were all acknowledged before a flush started, since it wrote their entries back
+  function automatic void forget_flushed_writes(int start);
+    longint unsigned flushed [$];
+    foreach (written_data[pair_key])
+      if (last_ack_cycle.exists(pair_key) && last_ack_cycle[pair_key] < start
+          && (!unacked_writes.exists(pair_key) || unacked_writes[pair_key] == 0))
+        flushed.push_back(pair_key);
+    foreach (flushed[i])
+      written_data.delete(flushed[i]);
+  endfunction
+
   // Flush every bank and wait until the scheduler port is quiet
   task automatic flush(string phase, bit quiet = 0);
     logic [31:0] data;
     int polls;
+    int start;
+    start = cycle;
     register_write(REG_CONTROL, 32'h100 | 32'(read_lead));
     polls = 0;
     do begin
@@ -514,6 +527,8 @@ module sorachi_ecc_tb;
     end while (data[8] && polls < 400);
     if (data[8])
       error($sformatf("%s: flush never finished", phase));
+    else
+      forget_flushed_writes(start);
     if (data[3:0] != 4'(read_lead))
       error($sformatf("%s: flush write changed the lead to %0d", phase, data[3:0]));
     polls = 0;
@@ -573,6 +588,108 @@ module sorachi_ecc_tb;
     @(negedge clk_dfi);
     #(half_period / 2) rst_par_n = 1;
     $display("cycle %0d: rst_par_n released", cycle);
+  endtask
+
+  // Pulse rst_par_n and rst_reg_n for the same length, rst_reg_n falling offset cycles after rst_par_n
+  task automatic pulse_par_reg_reset(int offset, int length);
+    int par_fall;
+    int reg_fall;
+    int last;
+    par_fall = offset < 0 ? -offset : 0;
+    reg_fall = offset < 0 ? 0 : offset;
+    last = (par_fall > reg_fall ? par_fall : reg_fall) + length;
+    for (int step = 0; step <= last; step++) begin
+      @(negedge clk_dfi);
+      #(half_period / 2);
+      if (step == par_fall + 16) begin
+        allow_lost_entries(cycle);
+        fetch_errors.delete();
+      end
+      if (step == par_fall)
+        rst_par_n = 0;
+      if (step == reg_fall)
+        rst_reg_n = 0;
+      if (step == par_fall + length)
+        rst_par_n = 1;
+      if (step == reg_fall + length)
+        rst_reg_n = 1;
+    end
+    $display("cycle %0d: rst_par_n and rst_reg_n released, each low for %0d cycles", cycle, length);
+  endtask
+
+  // Start a clk_par reset in a cycle of the given clk_reg count, with dfi_sync high delay cycles later
+  task automatic pulse_par_reset_sync(int count, int delay, int length);
+    int fall;
+    while (reg_count != 2'(count) || reg_hold_until >= 0 || sync_sampled)
+      wait_cycles(1);
+    fall = cycle;
+    for (int step = 0; step <= length; step++) begin
+      if (step > 0)
+        @(negedge clk_dfi);
+      dfi_sync = (step == delay);
+      #(half_period / 2);
+      if (step == 0)
+        rst_par_n = 0;
+      if (step == length) begin
+        allow_lost_entries(cycle);
+        fetch_errors.delete();
+        rst_par_n = 1;
+      end
+    end
+    $display("cycle %0d: rst_par_n low from cycle %0d at clk_reg count %0d, dfi_sync high in cycle %0d", cycle, fall,
+             count, fall + delay);
+  endtask
+
+  // Reset all three domains at once, as at power-on
+  task automatic pulse_all_resets(int length);
+    @(negedge clk_dfi);
+    #(half_period / 2);
+    rst_dfi_n = 0;
+    rst_par_n = 0;
+    rst_reg_n = 0;
+    $display("cycle %0d: all three resets asserted", cycle);
+    wait_cycles(16);
+    allow_lost_entries(cycle);
+    fetch_errors.delete();
+    wait_cycles(length - 16);
+    @(negedge clk_dfi);
+    #(half_period / 2);
+    rst_dfi_n = 1;
+    rst_par_n = 1;
+    rst_reg_n = 1;
+    $display("cycle %0d: all three resets released", cycle);
+    wait_cycles(2);
+    wait_ready("all three resets");
+  endtask
+
+  // Read STATUS after a clk_par reset, and where dirty_lost is set rewrite the pairs written since the last
+  // completed flush, then clear the bit
+  task automatic recover_lost_entries(string phase, bit expected, bit clear = 1);
+    logic [31:0] data;
+    int rewritten;
+    register_read(REG_STATUS, data);
+    $display("cycle %0d: %s: dirty_lost reads %0d", cycle, phase, data[0]);
+    if (data[0] != expected)
+      error($sformatf("%s: dirty_lost reads %0d, expected %0d", phase, data[0], expected));
+    if (!data[0])
+      return;
+
+    // Rewrite with the data last written, as the controller keeps it
+    rewritten = 0;
+    foreach (written_data[pair_key]) begin
+      op_t op;
+      op = make_op(KIND_WRITE, pair_key[31:0]);
+      op.data = written_data[pair_key];
+      op.given_data = 1;
+      directed[int'(pair_key >> 32)].push_back(op);
+      rewritten++;
+    end
+    drain($sformatf("%s rewrite", phase));
+    $display("cycle %0d: %s: %0d pairs rewritten", cycle, phase, rewritten);
+    if (clear) begin
+      register_write(REG_STATUS, 32'd1);
+      expect_register(REG_STATUS, 32'h0000_0001, 32'd0);
+    end
   endtask
 
   task automatic final_checks(bit dirty_lost, bit pages = 1);
@@ -721,10 +838,27 @@ module sorachi_ecc_tb;
   // Leads at the ends of the allowed range
   int review_leads [2] = '{1, 12};
 
+  // Pair whose entry a clk_par reset loses, and the clk_reg reset's starts against that reset
+  localparam int LOST_BANK = 3;
+  localparam int unsigned LOST_PAIR = 32'h0010_C851;
+  int reg_reset_offsets [11] = '{0, -8, -4, 4, 8, 12, 16, 20, 24, -28, 40};
+
+  // Reads streamed across a clk_reg reset
+  localparam int STREAM_PART = 5;
+  localparam int STREAM_READS = 60;
+  int stream_leads [3] = '{10, 11, 12};
+
+  // Pair written before each clk_par reset of the dfi_sync run, outside its traffic
+  localparam int unsigned SYNC_PAIR = 300;
+
   // Register traffic in the background
   bit polling;
   logic [31:0] held_id;
   bit held_id_done;
+  logic [31:0] held_control;
+  bit held_read_done;
+  bit held_write_done;
+  int held_reset_end;
 
   // Sustained traffic, corrections and the miss cases, with the figures
   task automatic test_workload();
@@ -1015,10 +1149,41 @@ module sorachi_ecc_tb;
     wait_cycles(300);
     drain("corrections after rst_par_n");
     clear_failures();
+
+    // Lose a dirty entry with rst_reg_n before, with or after rst_par_n, then rewrite it and correct its pair
+    foreach (reg_reset_offsets[i]) begin
+      string phase;
+      op_t write;
+      int corrected;
+      if (reg_reset_offsets[i] < 0)
+        phase = $sformatf("rst_reg_n %0d cycles before rst_par_n", -reg_reset_offsets[i]);
+      else if (reg_reset_offsets[i] == 0)
+        phase = "rst_reg_n with rst_par_n";
+      else
+        phase = $sformatf("rst_reg_n %0d cycles after rst_par_n", reg_reset_offsets[i]);
+      $display("cycle %0d: dirty entry of pair %0h in bank %0d, %s", cycle, LOST_PAIR, LOST_BANK, phase);
+      write = make_op(KIND_WRITE, LOST_PAIR);
+      write.given_tag = 1;
+      write.tag = 8'h11;
+      directed[LOST_BANK].push_back(write);
+      drain($sformatf("write before %s", phase));
+      pulse_par_reg_reset(reg_reset_offsets[i], 20);
+      wait_cycles(200);
+      recover_lost_entries(phase, 1);
+
+      // Read the pair through a failed device, which needs its entry
+      corrected = expected_count[LOST_BANK][COUNT_CORRECTED];
+      add_failure(LOST_BANK, LOST_PAIR, LOST_PAIR, 1, 1, 8'h00);
+      push_op(LOST_BANK, KIND_READ, LOST_PAIR);
+      drain($sformatf("read after %s", phase));
+      clear_failures();
+      if (expected_count[LOST_BANK][COUNT_CORRECTED] != corrected + 1)
+        error($sformatf("%s: pair %0h with a failed device not answered corrected", phase, LOST_PAIR));
+    end
     final_checks(0);
   endtask
 
-  // Reset of clk_reg alone with a register request held across it
+  // Reset of clk_reg alone with a register request held across it and reads going on
   task automatic test_rst_reg();
     set_lead(9);
     for (int n = 0; n < PARTS; n++)
@@ -1032,13 +1197,6 @@ module sorachi_ecc_tb;
       end
     join_none
     wait_cycles(300);
-
-    // Keep only writes while the lead goes back to its reset value
-    for (int n = 0; n < PARTS; n++) begin
-      traffic[n].read_pct = 0;
-      traffic[n].page_read_pct = 0;
-    end
-    wait_cycles(100);
     polling = 0;
     wait_cycles(40);
     held_id_done = 0;
@@ -1060,19 +1218,137 @@ module sorachi_ecc_tb;
       wait_cycles(1);
     if (held_id != 32'h50EC_0001)
       error($sformatf("ID read across the clk_reg reset returned %0h", held_id));
-    expect_register(REG_CONTROL, 32'h0000_01FF, 32'd6);
-    read_lead = 6;
+    expect_register(REG_CONTROL, 32'h0000_01FF, 32'(read_lead));
     expect_register(REG_STATUS, 32'h0000_0001, 32'd0);
-    traffic_all(45, 5, 5, 0, 0, 127, 0);
     wait_cycles(300);
     drain("after rst_reg_n");
     clear_failures();
+
+    // Stream reads across clk_reg resets at the longest leads
+    foreach (stream_leads[i])
+      read_stream_across_reset(stream_leads[i]);
+
+    // Hold a lead change across a clk_reg reset, which applies it once the reset ends
+    $display("cycle %0d: CONTROL write held across rst_reg_n", cycle);
+    held_write_done = 0;
+    held_reset_end = -1;
+    fork
+      begin
+        wait_cycles(12);
+        register_write(REG_CONTROL, 32'd7);
+        held_write_done = 1;
+        if (held_reset_end < 0)
+          error("CONTROL write raised in the clk_reg reset answered before the reset ended");
+      end
+    join_none
+    pulse_reg_reset(20);
+    while (!held_write_done)
+      wait_cycles(1);
+    expect_register(REG_CONTROL, 32'h0000_01FF, 32'd7);
+    wait_cycles(16);
+    read_lead = 7;
+    traffic_all(45, 5, 5, 0, 0, 127, 0);
+    wait_cycles(200);
+    drain("lead 7");
+
+    // Lose entries with dirty_lost left set, flush, then reset all three domains
+    $display("cycle %0d: dirty_lost and lead 7 into a reset of all three domains", cycle);
+    flush("before the writes lost in rst_par_n", 1);
+    for (int n = 0; n < PARTS; n++)
+      push_op(n, KIND_WRITE, 200 + n);
+    drain("writes before rst_par_n");
+    pulse_par_reset(24);
+    wait_cycles(200);
+    recover_lost_entries("rst_par_n before the reset of all three domains", 1, 0);
+    flush("before the reset of all three domains", 1);
+    compare_pages("before the reset of all three domains");
+    pulse_all_resets(24);
+    expect_register(REG_CONTROL, 32'h0000_01FF, 32'd6);
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'd0);
+    read_lead = 6;
+    traffic_all(45, 5, 5, 0, 0, 127, 0);
+    wait_cycles(200);
+    drain("after the reset of all three domains");
     final_checks(0, 0);
   endtask
+
+  // Pulse rst_reg_n alone
+  task automatic pulse_reg_reset(int length);
+    @(negedge clk_dfi);
+    #(half_period / 2) rst_reg_n = 0;
+    $display("cycle %0d: rst_reg_n asserted", cycle);
+    wait_cycles(length);
+    @(negedge clk_dfi);
+    #(half_period / 2) rst_reg_n = 1;
+    held_reset_end = cycle;
+    $display("cycle %0d: rst_reg_n released", cycle);
+  endtask
+
+  // Read on one partition every four cycles across a clk_reg reset, with traffic on the others
+  task automatic read_stream_across_reset(int lead);
+    set_lead(lead);
+    $display("cycle %0d: reads every 4 cycles on subchannel %0d across rst_reg_n at lead %0d", cycle, STREAM_PART,
+             lead);
+    traffic_all(45, 5, 5, 0, 0, 127, 0);
+    traffic[STREAM_PART].enable = 0;
+    for (int tag = 0; tag < STREAM_READS; tag++) begin
+      op_t read;
+      read = make_op(KIND_READ, tag);
+      read.given_tag = 1;
+      read.tag = tag;
+      directed[STREAM_PART].push_back(read);
+    end
+    stream_reads = 0;
+    stream_watch = 1;
+    wait_cycles(100);
+
+    // Read CONTROL with a request raised inside the reset
+    held_read_done = 0;
+    held_reset_end = -1;
+    fork
+      begin
+        wait_cycles(12);
+        register_read(REG_CONTROL, held_control);
+        held_read_done = 1;
+        if (held_reset_end < 0)
+          error("CONTROL read raised in the clk_reg reset answered before the reset ended");
+      end
+    join_none
+    pulse_reg_reset(20);
+    while (!held_read_done)
+      wait_cycles(1);
+    if ((held_control & 32'h0000_01FF) != 32'(lead))
+      error($sformatf("CONTROL read across the clk_reg reset returned %0h at lead %0d", held_control, lead));
+    wait_cycles(120);
+    drain($sformatf("reads across rst_reg_n at lead %0d", lead));
+    stream_watch = 0;
+    if (stream_reads != STREAM_READS)
+      error($sformatf("subchannel %0d transferred %0d of %0d streamed reads", STREAM_PART, stream_reads,
+                      STREAM_READS));
+    expect_register(REG_CONTROL, 32'h0000_01FF, 32'(lead));
+  endtask
+
+  // Follow the streamed reads: tags in order, one every four cycles
+  bit stream_watch;
+  int stream_reads;
+  realtime stream_last;
+
+  always @(posedge clk_dfi)
+    if (stream_watch && host_req_valid[STREAM_PART] && host_req_ready[STREAM_PART]) begin
+      if (host_req_kind[STREAM_PART] != KIND_READ || int'(host_req_tag[STREAM_PART]) != stream_reads)
+        error($sformatf("streamed read %0d transferred as kind %0d tag %0d", stream_reads, host_req_kind[STREAM_PART],
+                        host_req_tag[STREAM_PART]));
+      else if (stream_reads > 0 && int'(($realtime - stream_last) / period_ns) != 4)
+        error($sformatf("streamed read %0d came %.1f cycles after the one before", stream_reads,
+                        ($realtime - stream_last) / period_ns));
+      stream_last = $realtime;
+      stream_reads++;
+    end
 
   // Pulses of dfi_sync at every clk_reg phase in mid-traffic
   task automatic test_sync();
     int phases [5] = '{1, 3, 2, 0, 1};
+    int losses;
     sched_latency_lo = 4;
     sched_latency_hi = 10;
     for (int n = 0; n < PARTS; n++)
@@ -1100,6 +1376,35 @@ module sorachi_ecc_tb;
     wait_cycles(40);
     drain("dfi_sync");
     clear_failures();
+
+    // Lose a dirty entry in a clk_par reset at each clk_reg phase, realigning the dividers 1 to 6 cycles later
+    flush("before the clk_par resets", 1);
+    losses = 0;
+    for (int count = 0; count < 4; count++)
+      for (int delay = 1; delay <= 6; delay++) begin
+        string phase;
+        if ((count + delay + 1) % 4 == 0)
+          continue;
+        phase = $sformatf("rst_par_n at clk_reg count %0d, dfi_sync %0d cycles later", count, delay);
+        push_op(losses % PARTS, KIND_WRITE, SYNC_PAIR);
+        drain($sformatf("write before %s", phase));
+        pulse_par_reset_sync(count, delay, 16);
+        wait_cycles(200);
+        recover_lost_entries(phase, 1);
+        losses++;
+      end
+
+    // Repeat a realignment of each phase with every bank clean
+    flush("before the clean clk_par resets", 1);
+    for (int count = 0; count < 4; count++) begin
+      int delay;
+      delay = 1;
+      while ((count + delay + 1) % 4 != 2)
+        delay++;
+      pulse_par_reset_sync(count, delay, 16);
+      wait_cycles(200);
+      recover_lost_entries($sformatf("clean banks, rst_par_n at clk_reg count %0d", count), 0);
+    end
     final_checks(0, 0);
   endtask
 

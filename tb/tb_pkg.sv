@@ -51,6 +51,8 @@ package tb_pkg;
     bit given_data;
     int misuse;
     bit hold;
+    bit given_tag;
+    int tag;
   } op_t;
 
   typedef struct {
@@ -104,6 +106,9 @@ package tb_pkg;
   bit entry_lost_allowed [longint unsigned];
   bit poisoned [longint unsigned];
   int fetch_errors [longint unsigned];
+
+  // Data of the pairs written since the last completed flush, which a lost entry makes the controller rewrite
+  host_pair_t written_data [longint unsigned];
 
   // Scheduler model controls
   int sched_latency_lo = 4;

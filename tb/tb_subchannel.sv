@@ -145,6 +145,14 @@ module tb_subchannel
     return 0;
   endfunction
 
+  // Take the tag that a directed operation names
+  function automatic int claim_tag(int tag);
+    if (tag_used[tag] || tag_dead[tag])
+      error($sformatf("subchannel %0d: directed tag %0d is still in use", index, tag));
+    tag_used[tag] = 1;
+    return tag;
+  endfunction
+
   function automatic bit read_pending(int unsigned addr);
     foreach (reads[tag])
       if (reads[tag].addr == addr)
@@ -261,6 +269,7 @@ module tb_subchannel
         else
           unacked_writes[key(index, op.addr)] = 1;
         newest_entry[key(index, op.addr)] = write_entry;
+        written_data[key(index, op.addr)] = op.data;
         trace(key(index, op.addr), $sformatf("write tag %0d entry %h", tag, write_entry));
         allowed_entries[key(index, op.addr)].push_back(write_entry);
         if (allowed_entries[key(index, op.addr)].size() > 16)
@@ -739,7 +748,7 @@ module tb_subchannel
     end
 
     if (pending_tag < 0)
-      pending_tag = allocate_tag();
+      pending_tag = pending_op.given_tag ? claim_tag(pending_op.tag) : allocate_tag();
     host_req_valid = 1;
     host_req_kind = pending_op.kind;
     host_req_tag = 8'(pending_tag);
