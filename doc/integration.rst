@@ -351,10 +351,10 @@ Controller obligations
    pages in DRAM miss entries that were acknowledged but not yet written
    back. Rewrite the pairs written since the last completed flush, then
    clear the bit.
-#. Before a planned ``clk_par`` reset or power-down, stop writes, write
-   CONTROL.flush and wait until it reads 0. Every dirty entry has then been
-   taken on ``sched_req``, and the scheduler must still write it to its
-   page.
+#. Before a planned ``clk_par`` reset or power-down, stop writes, wait for
+   their acknowledgements, then write CONTROL.flush and wait until it
+   reads 0. Every dirty entry has then been taken on ``sched_req``, and the
+   scheduler must still write it to its page.
 
 Scheduler obligations
 =====================
@@ -371,6 +371,11 @@ Scheduler obligations
 #. For a writeback, merge the 32 bytes into host beat a[1:0] of the page pair
    (a kind 2 read, then a kind 3 write of the whole pair), and apply the
    writebacks of one page pair in the order their last beats transferred.
+   If the page read is uncorrectable, the other three entries of that page
+   pair are lost, because the page write stores their bytes as read under
+   new checks and no later read flags them. Once the failed device is
+   replaced, write their three data pairs again (kind 1), so that the block
+   forms their entries anew.
 #. Serve a fetch that was issued after a writeback of its page pair only
    after that writeback's page write, so that the fetch sees it.
 #. Reset with ``rst_par_n``. Drop every fetch from before the reset and
@@ -392,10 +397,12 @@ At power-on, follow these steps.
 #. Release the resets in any order. The ``clk_par`` release starts the tag
    clear, which the power-on state needs.
 #. Once ``rst_reg_n`` is released, write CONTROL if you need a lead other
-   than the reset value.
+   than 6.
 #. Start traffic when ``host<n>_req_ready`` rises.
 
 Each reset can also be used alone in operation. Its effect on the ports, and
 what you must then do, are given in the interface, section Resets, and in
 the obligations above. Every port recovers by itself, and a request in the
-first cycle after a reset is served normally.
+first cycle after a reset is served normally. A ``clk_reg`` reset keeps
+read_lead and dirty_lost, so reads may go on across it. All three resets
+together return read_lead and dirty_lost to their power-on values.

@@ -205,13 +205,15 @@ expired. A pair that starts with no descriptor of age exactly L is dropped.
 A bound pair whose run of valid cycles ends before its fourth cycle is
 answered like an expired descriptor. An unbound partial pair is dropped.
 During the 16-cycle hold after a ``clk_dfi`` reset all DFI read data is
-dropped.
+dropped. A run that starts in the hold is cut into pairs from its first cycle
+after the hold.
 
 Change read_lead only while no descriptor is in flight. No read may be
 transferred in the 13 cycles before ``reg_ack`` of the CONTROL write rises,
-and reads from the cycle in which it rises bind at the new lead. A descriptor
-in flight across a change can stay unanswered or bind to a later pair. A
-write of 0 to read_lead sets 1, and a write above 12 sets 12.
+and reads from the cycle in which it rises bind at the new lead. A CONTROL
+write that leaves read_lead unchanged may be made with reads in flight. A
+descriptor in flight across a change can stay unanswered or bind to a later
+pair. A write of 0 to read_lead sets 1, and a write above 12 sets 12.
 
 Responses
 ---------
@@ -234,16 +236,19 @@ r+2 and sends the in-slot response.
    expired descriptor or cut bound pair   out   4      free cycles  uncorrectable  0
    =====================================  ====  =====  ===========  =============  =================
 
-A codeword is decoded when it has at most two symbol errors. The data of an
-uncorrectable deferred pair has every decoded codeword corrected and every
-other codeword as read. A deferred pair's entry read fails when the fetch
-behind it is answered with ``sched_rsp_error``, and then the whole pair is
-returned as read.
+A codeword is decoded when what was read lies within two symbols of a
+codeword, and it is then corrected to that codeword. Three or more symbol
+errors are detected only when what was read lies farther than that from every
+codeword, and otherwise the pair is answered corrected with wrong data. The
+data of an uncorrectable deferred pair has every decoded codeword corrected
+and every other codeword as read. A deferred pair's entry read fails when the
+fetch behind it is answered with ``sched_rsp_error``, and then the whole pair
+is returned as read.
 
 Up to four answers of expired descriptors and cut pairs wait in each
-partition. One that finds four waiting is lost. It still counts as a protocol
-error, but its tag is never answered and it does not count as
-uncorrectable.
+partition. They have four places of their own and take no correction slot.
+One that finds four waiting is lost. It still counts as a protocol error,
+but its tag is never answered and it does not count as uncorrectable.
 
 .. table:: Status codes
 
@@ -265,11 +270,12 @@ again in the next free cycle. In-slot beats can fall between the beats of an
 out-of-slot response. An in-slot beat falls in cycle r+2 of a bound pair, or in r+3
 to r+5 after a first beat that was neither deferred nor retry, so you can
 tell it by its cycle. Out-of-slot responses leave in the order their pairs entered the
-correction queue. Expired descriptors are answered in their own order, and
-the two streams interleave freely.
+correction queue. Expired descriptors are answered in their own order. No
+other out-of-slot beat comes between the four beats of an out-of-slot
+response, and the two streams alternate by response when both wait.
 
 The clean-read latency, from the last DFI cycle to the last host beat, is
-5 cycles. With the reset lead of 6, a descriptor in cycle 0 binds to DFI
+5 cycles. With the power-on lead of 6, a descriptor in cycle 0 binds to DFI
 cycles 6 to 9 and its clean data leaves in cycles 11 to 14.
 
 Protocol errors and counters
@@ -314,9 +320,10 @@ one to its protocol-error counter.
 An out-of-slot response counts when its last beat is taken. Counters and
 sticky bits are cleared by a ``clk_dfi`` reset and held at zero while
 ``cfg_stat_clear`` is 1 (one ``clk_reg`` cycle, four ``clk_dfi`` cycles,
-after a STAT_CLEAR write). Events in those cycles are not counted.
-``last_device`` is cleared only by a ``clk_dfi`` reset, and STAT_CLEAR keeps
-it.
+after a STAT_CLEAR write). An event is not counted when it would reach its
+counter in those cycles, which is up to four cycles after its cycle at the
+ports. ``last_device`` is cleared only by a ``clk_dfi`` reset, and STAT_CLEAR
+keeps it.
 
 Check-symbol bundle
 ===================
@@ -402,9 +409,10 @@ bank on ``clk_par``. The partition changes ``cs_req_*`` only at the
 stable for 1 ns before the next ``clk_par`` edge. It finds those edges
 itself, by comparing a ``clk_par`` toggle register with its ``clk_dfi``
 sample, and needs no phase input. A request beat transfers at a ``clk_par``
-edge where ``cs_req_valid`` and ``cs_req_ready`` are 1. ``cs_req_ready`` is a
-``clk_par`` register in the bank, and the bank raises it only if it can also
-take a beat launched while it was 1.
+edge where ``cs_req_valid`` and ``cs_req_ready`` are 1. A request beat stays
+on ``cs_req_*`` unchanged until it transfers, unless a reset drops it.
+``cs_req_ready`` is a ``clk_par`` register in the bank, and the bank raises
+it only if it can also take a beat launched while it was 1.
 
 .. table::
 
@@ -423,17 +431,18 @@ take a beat launched while it was 1.
 
 Responses are launched by the bank on ``clk_par`` and captured by ``clk_par``
 registers in the partition. There is no ready, and ``cs_rsp_valid`` is 1 for
-exactly one ``clk_par`` cycle per beat. The bank answers requests strictly
+exactly one ``clk_par`` cycle per beat. The two beats of an entry response
+come in consecutive ``clk_par`` cycles. The bank answers requests strictly
 in order, one at a time. The partition sends write entries and entry reads
 in the order it created them and keeps each one until its whole response has
 arrived.
 
-``cs_reset`` is 1 while the partition's ``clk_dfi`` domain is in reset and
-during the 16-cycle hold after it. When the bank sees it, the bank drops its
-queued beats and a half-received entry. The operation in progress finishes
-but sends nothing, and no response leaves later than two ``clk_par`` cycles
-after ``cs_reset`` rises. ``cs_req_ready`` stays 0 until that operation has
-ended and ``cs_reset`` is 0.
+``cs_reset`` follows the reset of the partition's ``clk_dfi`` domain and the
+16-cycle hold after it, one ``clk_dfi`` cycle later. When the bank sees it,
+the bank drops its queued beats and a half-received entry. The operation in
+progress finishes but sends nothing, and no response leaves later than two
+``clk_par`` cycles after ``cs_reset`` rises. ``cs_req_ready`` stays 0 until
+that operation has ended and ``cs_reset`` is 0.
 
 Top wiring of the lanes
 -----------------------
@@ -498,14 +507,17 @@ acknowledged. Addresses outside the map read 0 and ignore writes.
    address         name        access  fields
    ==============  ==========  ======  ============================================
    0x000           ID          RO      0x50EC_0001
-   0x001           CONTROL     RW      [3:0] read_lead, reset 6. A write of 0 sets
-                                       1, a write above 12 sets 12. [8] flush,
-                                       write 1 to start a flush of all banks, reads
-                                       1 until every bank has walked its 64
-                                       indexes and none of its writebacks waits in
-                                       the buffer. A write of 1 during a flush has
-                                       no further effect.
-   0x002           STATUS      RW      [0] dirty_lost, sticky, write 1 to clear.
+   0x001           CONTROL     RW      [3:0] read_lead, 6 after power-on. A write
+                                       of 0 sets 1, a write above 12 sets 12. [8]
+                                       flush, write 1 to start a flush of all
+                                       banks, reads 1 until every bank has walked
+                                       its 64 indexes and none of its writebacks
+                                       waits in the buffer. A write of 1 during a
+                                       flush has no further effect. A ``clk_par``
+                                       reset ends a running flush, and flush then
+                                       reads 0.
+   0x002           STATUS      RW      [0] dirty_lost, sticky, write 1 to clear, 0
+                                       after power-on.
                                        [15:8] sticky protocol error of partitions 7
                                        to 0 (bit 8+n for partition n), RO.
    0x003           STAT_CLEAR  WO      write 1 to bit 0 to clear every counter and
@@ -517,10 +529,11 @@ acknowledged. Addresses outside the map read 0 and ignore writes.
                                        7 read 0.
    ==============  ==========  ======  ============================================
 
-dirty_lost is set when a ``clk_par`` reset starts while a dirty entry is
-held in a bank or waits in the writeback buffer. If the set and a write-1
-clear meet in one cycle, the bit stays set. A counter read returns its value
-from one cycle between ``reg_req`` and ``reg_ack``.
+Other bits read 0. dirty_lost is set when a ``clk_par`` reset starts while a
+dirty entry is held in a bank or waits in the writeback buffer, whatever the
+``clk_reg`` domain does at that time. If the set and a write-1 clear meet in
+one cycle, the bit stays set. Every register read returns its value from one
+cycle between ``reg_req`` and ``reg_ack``.
 
 Clocks and dfi_sync
 ===================
@@ -598,12 +611,18 @@ the logic behind it is in reset.
        Acknowledgements and corrections resume, and the empty cache fetches
        again.
    * - ``rst_reg_n``
-     - ``reg_ack`` is 0. CONTROL returns to its reset value (read_lead 6)
-       and dirty_lost is cleared. Counters, the cache and a running flush
-       are not touched.
+     - ``reg_ack`` is 0. read_lead and dirty_lost keep their values, and
+       the partitions go on binding reads with that lead. Counters, the
+       cache and a running flush are not touched, and CONTROL.flush reads 1
+       until a running flush ends.
      - A request held across the reset is served after it ends, a write
-       then applying over the reset values. The partitions use read_lead 6
-       until you write CONTROL.
+       then applying.
+
+Resets of several domains together act as each does alone, with one
+exception. While all three domains are in reset at once, as at power-on,
+read_lead returns to 6 and dirty_lost to 0, so the loss of dirty entries in
+such a reset is not reported. Flush the cache before it, as before a planned
+``clk_par`` reset.
 
 Requests that meet
 ==================
@@ -679,4 +698,7 @@ Requests that meet
        entry was still dirty is lost and sets dirty_lost.
    * - ``rst_reg_n`` alone, in mid-traffic
      - As in the table of resets. Traffic in the partitions and the cache
-       continues unchanged, except that read_lead returns to 6.
+       continues unchanged, reads included.
+   * - ``rst_reg_n`` before, with or after ``rst_par_n``
+     - dirty_lost is set if the ``clk_par`` reset loses a dirty entry, and
+       keeps its value through the ``clk_reg`` reset.

@@ -279,8 +279,8 @@ every codeword is back at its own word, whatever the decoder latency. The
 check symbols stay in place and are picked by a count of the turns. When all
 16 codewords are back, the slot sends its four out-of-slot beats and is freed
 when the last one is taken. Out-of-slot responses leave in the order their
-pairs entered the queue, and they alternate with expired-descriptor answers
-when both wait.
+pairs entered the queue. How they share the host port with expired-descriptor
+answers is given in the interface, section Responses.
 
 The decoder solves the Peterson equations for up to two errors without
 dividing by their determinant. With
@@ -597,11 +597,20 @@ its partition by one ``clk_dfi`` cycle, which no register read can tell.
 Every functional clock is synchronous, so the paths from the copies to the
 ``clk_reg`` registers are timed. It drives
 ``cfg_read_lead`` and ``cfg_stat_clear`` to every partition and starts
-flushes in the banks. Three ``clk_par`` flops without reset catch a
-``clk_par`` reset that starts while any bank holds a dirty entry or a
-writeback is pending. They have no reset because they must see that reset
-begin, and their event lasts two ``clk_par`` cycles, so one ``clk_reg`` edge
-sets dirty_lost.
+flushes in the banks. Three ``clk_par`` flops catch a ``clk_par`` reset
+that starts while any bank holds a dirty entry or a writeback is pending.
+They have no ``clk_par`` reset, because they must see that reset begin. Each
+such loss toggles one of them, and ``clk_reg`` sets dirty_lost on the next
+edge at which the toggle differs from its own copy. The loss reaches
+``clk_reg`` as a level, so it is seen at any divider phase that a
+``dfi_sync`` realignment leaves, with a ``clk_reg`` period of 4 to 7 ns.
+
+read_lead and dirty_lost keep their values through a ``clk_reg`` reset,
+alone or with a ``clk_par`` reset, because the partitions bind reads with
+the lead and the controller relies on dirty_lost. They return to 6 and 0
+only while all three domains are in reset at once, as at power-on. Two more
+synchronizers bring ``rst_dfi_n`` and ``rst_par_n`` onto ``clk_reg`` so
+that the block can tell that case.
 
 Ordering rules
 ==============
@@ -816,10 +825,13 @@ no reset pin. Synchronizer flops stay out of the scan chains.
    partition  ``rst_par_n`` on ``clk_dfi``  rewinding the symbol queue
    top        ``rst_par_n`` on ``clk_par``  banks, fetcher, writeback, scheduler port
    top        ``rst_reg_n`` on ``clk_reg``  register block
+   top        ``rst_dfi_n`` on ``clk_reg``  register block: all three domains in reset
+   top        ``rst_par_n`` on ``clk_reg``  register block: all three domains in reset
    =========  ============================  ===============================================
 
-The top has no ``clk_dfi`` logic besides the dividers, which have no reset,
-so it does not synchronize ``rst_dfi_n``.
+The top's ``clk_dfi`` logic, the dividers and the register block's copies of
+the status wires, has no reset, so the top uses ``rst_dfi_n`` only in the
+register block, on ``clk_reg``.
 
 Each reset works alone. A ``clk_dfi`` reset empties the partitions and their
 queues and is carried to each bank on ``cs_reset``. A ``clk_par`` reset
@@ -998,9 +1010,15 @@ partition's constraints give these shares to its own pins and to each lane
 within 2 ns. A lane holds no register, so its outputs take a minimum
 budget of 30 ps, which a bare feedthrough meets, and its hold is timed once
 at the capturing register in flat timing. The configuration and status
-wires run up to about 500 um in the north channel. ``cfg_*`` gets 500 ps in the top and 300 ps in the partition.
-``stat_*`` runs from a register in the partition to the register block's
-``clk_dfi`` copy, with 200 ps in the partition and 550 ps in the top.
+wires run up to about 500 um in the north channel. ``cfg_*`` runs from the
+register block's ``clk_reg`` registers to ``clk_dfi`` registers in the
+partition, and ``stat_*`` from a register in the partition to the register
+block's ``clk_dfi`` copy, each within one ``clk_dfi`` cycle. The partition's
+constraints give both 600 ps outside the partition, which leaves about
+370 ps inside it after the 30 ps setup uncertainty. The top's constraints set
+no share for these wires, so the part outside the partition is checked only
+within the whole path, by the top's sign-off through the partition's timing
+view and by flat timing.
 
 The reset inputs go only to synchronizers, and a bound of 600 ps from the
 block's port to the first synchronizer stage stands in for their recovery

@@ -52,7 +52,7 @@ The misses stand in [signoff/pending](signoff/pending) with their figures;
 
 | target (specification's limit) | limit | measured | run |
 | --- | --- | --- | --- |
-| line-pair rate of the slowest partition | at least 32 GB/s | 32.00 GB/s (RTL, sign-off bench; routed netlists of both levels) | R13 |
+| line-pair rate of the slowest partition, with the entries hitting the cache | at least 32 GB/s | 32.00 GB/s (RTL, sign-off bench; routed netlists of both levels); a write stream that misses in every bank runs at about 4 GB/s a partition | R13 |
 | clean read latency, last DFI beat to last host beat | at most 8 cycles | 5 cycles, also on the routed netlist of the block with its partitions | R13 |
 | corrected-pair interval times decoders | at most 16 | 16.0 x 1 | R13 |
 | decoders per partition | 1 to 4 | 1; 3 and 4 fall short of the rate (pending) | RTL freeze, R1 |
