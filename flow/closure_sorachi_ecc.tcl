@@ -48,6 +48,12 @@ set routed_hold_margin 10
 # with 6 buffers and a clean route.
 set eco_repair_design 1
 
+# Test-mode ports whose case analysis the ECO stage lifts for the slew limit
+# Sign-off times the slew on both edges of every net, those that a mode
+# holds constant included. In run R14's first build the scan_mode buffer
+# tree read 247 ps at SS with the case held and 377 ps free.
+set eco_free_ports {scan_mode scan_en}
+
 # Room kept on the upper layers at global route
 # Over the SRAM groups M6 is the only horizontal layer, and the nets from
 # the outer banks' logic to the centre cross both macros of a group on it.

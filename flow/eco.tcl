@@ -58,11 +58,36 @@ proc hold_shortfalls {margin} {
 # that miss: the partition's flow read 0.0 ps where sign-off found -1.3 ps
 # on three host inputs at FF (first sign-off of run R10).
 proc violations {} {
+    free_ports
+    set slew [sta::max_slew_violation_count]
+    hold_ports
     return [dict create \
-        slew [sta::max_slew_violation_count] \
+        slew $slew \
         cap [sta::max_capacitance_violation_count] \
         setup [sta::endpoint_violation_count max] \
         hold [dict size [hold_shortfalls $::routed_hold_margin]]]
+}
+
+# Lift and restore the case analysis of the level's test-mode ports
+if {![info exists eco_free_ports]} {
+    set eco_free_ports {}
+}
+
+proc free_ports {} {
+    if {![llength $::eco_free_ports]} {
+        return
+    }
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set_mode $scene
+        unset_case_analysis [get_ports $::eco_free_ports]
+    }
+    set_mode [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+}
+
+proc hold_ports {} {
+    if {[llength $::eco_free_ports]} {
+        read_scenes $::design $::timing_scenes
+    }
 }
 
 proc report_violations {when counts} {
@@ -314,11 +339,15 @@ for {set round 1} {$round <= $eco_rounds && [total $counts] > 0} {incr round} {
 
     # Repair limits, setup and hold on the extracted wires
     if {$eco_repair_design} {
+        free_ports
         repair_design
+        hold_ports
     }
     repair_timing -setup -setup_margin $setup_margin
     repair_hold_pins $routed_hold_margin
+    free_ports
     set detoured [detoured_slew_nets]
+    hold_ports
 
     # Legalize the changed cells only
     set locked {}

@@ -388,13 +388,47 @@ proc core_lateness {clock} {
         [expr {[mean_clock_arrival $clock func_fast] - [dict get $target fast]}]]
 }
 
+# Pad a core root until its registers meet the partitions' at the slow corner
+# Returns the larger lateness of the two corners that is left.
+proc pad_core {clock core_root} {
+    global clock_balance
+    set error [list {} [format {expr {max(abs([lindex [core_lateness %s] 0]), abs([lindex [core_lateness %s] 1]))}} $clock $clock]]
+    for {set step 0} {$step < 32} {incr step} {
+        lassign [core_lateness $clock] slow fast
+        puts [format "cts: %s top registers late by %.1f ps (slow) and %.1f ps (fast)" $clock $slow $fast]
+        if {abs($slow) <= $clock_balance || ![pad_tree $core_root $error]} {
+            break
+        }
+    }
+    lassign [core_lateness $clock] slow fast
+    return [expr {max(abs($slow), abs($fast))}]
+}
+
+# Pads on a core root, by name
+proc core_pads {core_root} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match [$core_root getName]_pad* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
 # Bring the top's registers to the partitions' registers
 # Each core tree hangs on the trunk of its clock, and pads on its root make
 # up the rest at the slow corner. Trunk wires weigh more at the fast corner
-# than pads do, so the net is chosen from those early enough at the slow
-# corner as the one that leaves the least lateness at the fast corner once
-# padded. Pads take about 0.6 of their slow delay there. clk_reg has no
-# trunk and hangs on its root.
+# than pads do, so the nets early enough at the slow corner are ranked by
+# the lateness that they would leave at the fast corner once padded, taking
+# a pad at 0.5 of its slow delay there. That ratio came out between 0.40 and
+# 0.50 on chains of six to eight pads, so the two best nets are padded in
+# turn and the one that leaves the least lateness is kept. In run R14's
+# first build a single guess left the top's clk_dfi registers 33 ps before
+# the partitions' at the fast corner, and the input budgets that follow
+# them cost 8,700 hold buffers on the partitions' DFI and host data pins.
+# clk_reg has no trunk and hangs on its root.
+set pad_fast_ratio 0.5
+set tried_nets 2
 foreach clock {clk_dfi clk_par clk_reg} {
     set core_root [dict get $tree_roots ${clock}_core]
     set input [$core_root findITerm A]
@@ -411,33 +445,45 @@ foreach clock {clk_dfi clk_par clk_reg} {
             }
         }
         set trunk_root [dict get $tree_roots ${clock}_trunk]
-        set best ""
+        set ranked {}
         foreach net [trunk_path $nearest [[[$trunk_root findITerm Y] getNet] getName]] {
             $input disconnect
             $input connect $net
             update_clock_parasitics
             lassign [core_lateness $clock] slow fast
-            set padded [expr {$fast - 0.6 * min($slow, 0)}]
+            set padded [expr {$fast - $pad_fast_ratio * min($slow, 0)}]
             puts [format "cts: %s core tree on %s, late by %.1f ps (slow) and %.1f ps (fast, %.1f once padded)" \
                 $clock [$net getName] $slow $fast $padded]
-            if {$slow <= $clock_balance && ($best eq "" || abs($padded) < abs($best_padded))} {
-                set best $net
-                set best_padded $padded
+            if {$slow <= $clock_balance} {
+                lappend ranked [list $net [expr {abs($padded)}]]
             }
+        }
+
+        # Pad the best nets in turn and keep the one that leaves the least
+        set best ""
+        foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$tried_nets - 1}]] {
+            set net [lindex $candidate 0]
+            $input disconnect
+            $input connect $net
+            update_clock_parasitics
+            set left [pad_core $clock $core_root]
+            puts [format "cts: %s core tree on %s leaves %.1f ps once padded" $clock [$net getName] $left]
+            if {$best eq "" || $left < $best_left} {
+                set best $net
+                set best_left $left
+            }
+            set pads [core_pads $core_root]
+            if {[llength $pads]} {
+                remove_buffers {*}$pads
+            }
+            update_clock_parasitics
         }
         $input disconnect
         $input connect $best
         update_clock_parasitics
         puts "cts: $clock core tree on the trunk net [$best getName]"
     }
-    set error [list {} [format {expr {max(abs([lindex [core_lateness %s] 0]), abs([lindex [core_lateness %s] 1]))}} $clock $clock]]
-    for {set step 0} {$step < 32} {incr step} {
-        lassign [core_lateness $clock] slow fast
-        puts [format "cts: %s top registers late by %.1f ps (slow) and %.1f ps (fast)" $clock $slow $fast]
-        if {abs($slow) <= $clock_balance || ![pad_tree $core_root $error]} {
-            break
-        }
-    }
+    pad_core $clock $core_root
 }
 foreach clock {clk_dfi clk_par} {
     foreach scene {func_slow func_fast} {
