@@ -457,3 +457,50 @@ Each row gives the case as R8 showed it, the fix and the run that covers it.
        the M8 straps of each rail stand 6.25 um apart, where M7 drops
        0.08 mV.
      - top sign-off ir, both rails (run R10)
+
+Found after release 1.1
+=======================
+
+Reading the register block against the interface's reset rules showed the
+faults below, each with an input that the interface and the integration
+notes allow. They are the RTL changes after the freeze (the specification,
+section RTL freeze), in commit aae53b0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RB-1
+     - A ``clk_reg`` reset with or after a ``clk_par`` reset cleared
+       dirty_lost and masked the two-cycle loss event while it was
+       asserted. The controller then rewrote nothing, and a read of the
+       lost pair with one failed device came back uncorrectable.
+     - serious
+     - dirty_lost keeps its value through a ``clk_reg`` reset and is
+       cleared only when all three domains are in reset, as at power-on.
+     - ``+test=rst_par`` (``rst_reg_n`` from 8 cycles before to 40 after
+       ``rst_par_n``), ``+test=rst_reg``, ``tb/unit/reg_block_tb.sv``
+   * - RB-2
+     - A ``dfi_sync`` realignment at the start of a ``clk_par`` reset
+       stretched the ``clk_reg`` period to 6 or 7 ns, and the 4 ns loss
+       pulse fell between two ``clk_reg`` edges: dirty_lost stayed 0 in
+       four of 40 phase and delay cases.
+     - serious
+     - The loss turns a ``clk_par`` toggle, a level that ``clk_reg``
+       compares with its own copy, so no pulse length decides whether it
+       is seen.
+     - ``+test=sync`` (each ``clk_reg`` phase, ``dfi_sync`` 1 to 6 cycles
+       after the reset starts), ``tb/unit/reg_block_tb.sv``
+   * - RB-3
+     - A ``clk_reg`` reset under read traffic reloaded read_lead with 6,
+       and the partitions at once bound every read to another read's
+       pair, or expired it, until CONTROL was written again.
+     - serious
+     - read_lead keeps its value through a ``clk_reg`` reset and returns
+       to 6 only when all three domains are in reset.
+     - ``+test=rst_reg`` (reads across the reset at leads 9 to 12)

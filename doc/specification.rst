@@ -1403,7 +1403,8 @@ top's own logic. The partition's die is 103.248 x 134.46 um (13,883 um²),
 sized for 52 % utilization at the floorplan, and the block's die is
 1,134.92 x 156.06 um (177,115 um²). From the freeze on, an RTL change needs
 a reason from a report, a review finding or a failing test, and the design
-review table records it.
+review table records it. The register block changed after the freeze, in
+commit aae53b0, for rows RB-1 to RB-3 of the design review table.
 
 Release 1.0
 ===========
