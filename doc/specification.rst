@@ -1063,6 +1063,19 @@ measures behind its clock pins. It times the trees on global routes for
 that, since the placement estimate made the M6 trunks 50 ps slower than
 routed (run R8).
 
+Each of the top's own ``clk_dfi`` and ``clk_par`` trees hangs on a net of
+its clock's trunk, and pads on its root make up the rest at SS. Trunk wire
+weighs more at FF than pads do, which take 0.40 to 0.50 of their SS delay
+there, so a net that meets the partitions at SS once padded can leave the
+top's registers early at FF. The partitions' input budgets follow those
+registers, and every input bit then takes hold buffers. The tree stage
+therefore ranks the trunk nets early enough at SS by the FF lateness
+that they would leave once padded, at 0.5 of a pad's SS delay, pads the
+best two in turn and keeps the one that leaves the least lateness at
+either corner. In run R14 that put the top's ``clk_dfi`` registers within
+1.1 ps of the partitions' at both corners, where the net first ranked
+left 15.3 ps at FF.
+
 .. table:: Built trees at SS (ps, from the ``clk_dfi`` port, nominal, flat timing of runs R9, R11 and R12)
 
    ===========================================  ===========  ===========  ===========
