@@ -190,3 +190,15 @@ run that decided something.
      - 49,216; 61,685
      - 8,315.8; 8,054.5 (top's own cells, sign-off) with the partitions and SRAMs
      - ``r13_release.rst``
+   * - R14
+     - aae53b0 (register block repair), 831a090 (core-tree trunk choice, test-mode cases lifted for the ECO's slew repair), 5909f61 (both whole sign-off runs; a clean checkout of 15b63d3 rebuilt both final DEFs bit for bit)
+     - both
+     - every stage from an empty build folder; partition sign-off PASS (27); top sign-off PASS (29, levels included); flat timing, own checks and views met
+     - +29.9 (partition, sign-off); +20.2 (top, sign-off); +2.3 flat
+     - 0 at both levels; 0 flat
+     - +4.9 (partition, FF); +8.5 (func and shift, FF) (top, sign-off); +5.9 flat (FF)
+     - 0
+     - 0 at both levels
+     - 49,216; 66,474
+     - 8,315.8; 8,491.3 (top's own cells, sign-off) with the partitions and SRAMs
+     - ``r14_register_block.rst``

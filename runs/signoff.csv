@@ -5,20 +5,20 @@ sorachi_ecc,bench_miss_corrected_pair_cycles,45.1
 sorachi_ecc,bench_miss_subchannel_gbps,3.84
 sorachi_ecc,bench_read_latency_cycles,5
 sorachi_ecc,bench_subchannel_gbps,32
-sorachi_ecc,cell_area_um2,8054.46
+sorachi_ecc,cell_area_um2,8491.3
 sorachi_ecc,core_area_um2,176502
 sorachi_ecc,corrected_cycles_times_decoders,16
 sorachi_ecc,die_area_um2,177115
-sorachi_ecc,excepted_endpoints,80
+sorachi_ecc,excepted_endpoints,96
 sorachi_ecc,exceptions,10
-sorachi_ecc,hold_slack_ns,0.00223
+sorachi_ecc,hold_slack_ns,0.008468
 sorachi_ecc,max_delays_ns,0.6
 sorachi_ecc,period_ns,1
-sorachi_ecc,power_mw,242.026
-sorachi_ecc,setup_slack_ns,0.018731
-sorachi_ecc,synth_cells,29269
-sorachi_ecc,timed_endpoints,66446
-sorachi_ecc,wire_length_um,1.30904e+06
+sorachi_ecc,power_mw,242.499
+sorachi_ecc,setup_slack_ns,0.020227
+sorachi_ecc,synth_cells,29220
+sorachi_ecc,timed_endpoints,66466
+sorachi_ecc,wire_length_um,1.32128e+06
 subchannel,bench_corrected_pair_cycles,16
 subchannel,bench_decoders,1
 subchannel,bench_miss_corrected_pair_cycles,45.1
