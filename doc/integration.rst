@@ -403,6 +403,4 @@ At power-on, follow these steps.
 Each reset can also be used alone in operation. Its effect on the ports, and
 what you must then do, are given in the interface, section Resets, and in
 the obligations above. Every port recovers by itself, and a request in the
-first cycle after a reset is served normally. A ``clk_reg`` reset keeps
-read_lead and dirty_lost, so reads may go on across it. All three resets
-together return read_lead and dirty_lost to their power-on values.
+first cycle after a reset is served normally.

@@ -605,12 +605,11 @@ edge at which the toggle differs from its own copy. The loss reaches
 ``clk_reg`` as a level, so it is seen at any divider phase that a
 ``dfi_sync`` realignment leaves, with a ``clk_reg`` period of 4 to 7 ns.
 
-read_lead and dirty_lost keep their values through a ``clk_reg`` reset,
-alone or with a ``clk_par`` reset, because the partitions bind reads with
-the lead and the controller relies on dirty_lost. They return to 6 and 0
-only while all three domains are in reset at once, as at power-on. Two more
-synchronizers bring ``rst_dfi_n`` and ``rst_par_n`` onto ``clk_reg`` so
-that the block can tell that case.
+What a ``clk_reg`` reset keeps is given in the interface, section Resets.
+read_lead, the loss toggle, its copy and dirty_lost take their reset
+values only while all three domains are in reset at once, which two more
+synchronizers, of ``rst_dfi_n`` and ``rst_par_n`` on ``clk_reg``, let the
+register block tell.
 
 Ordering rules
 ==============
