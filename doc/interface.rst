@@ -621,8 +621,10 @@ the logic behind it is in reset.
 Resets of several domains together act as each does alone, with one
 exception. While all three domains are in reset at once, as at power-on,
 read_lead returns to 6 and dirty_lost to 0, so the loss of dirty entries in
-such a reset is not reported. Flush the cache before it, as before a planned
-``clk_par`` reset.
+such a reset is not reported. Resets can also count as at once when one
+input falls less than 8 cycles after another rises, or less than 14 when
+``dfi_sync`` realigns the dividers in those cycles. Flush the cache before
+such a reset, as before a planned ``clk_par`` reset.
 
 Requests that meet
 ==================

@@ -607,9 +607,13 @@ edge at which the toggle differs from its own copy. The loss reaches
 
 What a ``clk_reg`` reset keeps is given in the interface, section Resets.
 read_lead, the loss toggle, its copy and dirty_lost take their reset
-values only while all three domains are in reset at once, which two more
-synchronizers, of ``rst_dfi_n`` and ``rst_par_n`` on ``clk_reg``, let the
-register block tell.
+values only at a ``clk_reg`` edge where the ``clk_reg`` reset and two more
+synchronizers, of ``rst_dfi_n`` and ``rst_par_n`` on ``clk_reg``, are all
+asserted. Those copies leave reset four or five ``clk_reg`` edges after
+their inputs rise, later than the ``clk_dfi`` and ``clk_par`` domains
+themselves, so an input that falls before the second ``clk_reg`` rising
+edge after another rises counts as at once. The interface, section Resets,
+gives that bound in ``clk_dfi`` cycles.
 
 Ordering rules
 ==============

@@ -21,17 +21,12 @@ and M9 supply mesh left out. A picture of the partition is in
 ## Release 1.2
 
 Release 1.2 is signed off in run R14
-([runs/r14_register_block.rst](runs/r14_register_block.rst)). It repairs
-the register block, which lost the report of lost dirty entries or let
-reads take other reads' data across a `clk_reg` reset or a `dfi_sync`
-realignment (the design review, section Found after release 1.1). Commit
-aae53b0 changes the top's RTL; the partition's RTL is that of the freeze
+([runs/r14_register_block.rst](runs/r14_register_block.rst)). The top's
+RTL is that of commit aae53b0; the partition's RTL is that of the freeze
 at commit 4d33336 with `DECODERS` = 1 (the specification, section RTL
-freeze). The layout is a new run from synthesis, not an ECO on release
-1.1's databases, and no ECO script or metal patch belongs to it. Its flow
-inputs are those of commit 831a090, which also changes how the top's core
-clock trees pick their trunk net and lifts the test-mode case analysis
-for the ECO stage's slew repair.
+freeze). The layout is built by the flow from synthesis, and no ECO
+script or metal patch outside the flow belongs to it. Its flow inputs are
+those of commit 831a090.
 
 Both levels were built from an empty build folder in the project's
 checkout, and both whole sign-off runs were made there, in that order.
@@ -50,10 +45,6 @@ the same inputs, rebuilt both final DEFs bit for bit (SHA-256 prefixes
   routed netlists of both levels, the routed-database checks and the
   checked hand-off views of both levels.
 - The weaknesses that stand are under Closed and open below.
-
-Release 1.1 (run R13, commit 71c5132) had the register block's faults;
-release 1.0 (commit 7c0db07, run R11) missed the ratio-skew limit of flat
-timing by 1.5 ps.
 
 The misses stand in [signoff/pending](signoff/pending) with their figures;
 [runs/runs.rst](runs/runs.rst) gives each run's commit.
@@ -92,8 +83,7 @@ Closed:
   reset, alone or with a `clk_par` reset, and sees a lost dirty entry at
   any divider phase that a `dfi_sync` realignment leaves (the design
   review, rows RB-1 to RB-3). The bench's `rst_par`, `sync` and `rst_reg`
-  runs and the register block's unit bench cover each case, and each of
-  them fails on the register block of release 1.1.
+  runs and the register block's unit bench cover each case.
 - Both levels through scan, clock trees, routing, an ECO stage on the
   routed database and GDS, built from an empty build folder; a clean
   checkout rebuilds both final DEFs bit for bit. Scan shift through all
